@@ -28,6 +28,15 @@ ci:
 
 ci-flow: tile-place tile-check-floorplan tile-check-floorplan-fails
 
+# ---------------------------------------------------------------- sign-off
+# Both levels from their committed sources to GDS, the sign-off command on
+# each, then the scan flush, the reset X check and flat timing on the final
+# netlists. It takes hours and runs outside CI.
+.PHONY: signoff flat-timing
+
+signoff:
+	bash scripts/signoff.sh
+
 # ---------------------------------------------------------------- tks_tile
 TILE          := build/tks_tile
 TILE_ENV      := env LEVEL=tks_tile
@@ -299,15 +308,15 @@ top-cts: top-place top-tile-latency
 
 top-global-route: top-cts
 	$(STAGE) $(TOP)/11_global_route.stamp --log $(TOP)/logs/11_global_route.log \
-	    --inputs $(TOP)/10_cts.odb flow/global_route.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/10_cts.odb flow/global_route_top.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/11_global_route.odb \
-	    -- $(TOP_ENV) $(OPENROAD) flow/global_route.tcl
+	    -- $(TOP_ENV) $(OPENROAD) flow/global_route_top.tcl
 
 top-route: top-global-route
 	$(STAGE) $(TOP)/12_route.stamp --log $(TOP)/logs/12_route.log \
 	    --inputs $(TOP)/11_global_route.odb flow/detailed_route.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/12_route.odb \
-	    -- $(TOP_ENV) $(OPENROAD) flow/detailed_route.tcl
+	    -- $(TOP_ENV) THREADS=8 $(OPENROAD) flow/detailed_route.tcl
 
 top-final: top-route
 	$(STAGE) $(TOP)/13_final.stamp --log $(TOP)/logs/13_final.log \
@@ -315,11 +324,9 @@ top-final: top-route
 	    --outputs $(TOP)/13_final.odb $(TOP)/13_final.spef \
 	    -- $(TOP_ENV) $(OPENROAD) flow/final.tcl
 
-# The top has no Vt recovery in its flow yet, so its final outputs come
-# straight from the routed database
-TOP_LAST := 13_final
+TOP_LAST := 14_vt
 
-top-final-outputs: top-final
+top-final-outputs: top-vt
 	$(STAGE) $(TOP)/final.stamp --log $(TOP)/logs/final.log \
 	    --inputs $(TOP)/$(TOP_LAST).odb flow/final_outputs.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/reports/final.rpt \
@@ -345,6 +352,17 @@ top-gds: top-final-outputs
 
 clean-top:
 	rm -rf $(TOP)
+
+# Flat timing of both levels at one corner, from the sign-off command's
+# final netlists and extractions
+CORNER ?= SS
+
+flat-timing:
+	mkdir -p build/flat_timing
+	env CORNER=$(CORNER) TILE_OUT=build/signoff/tks_tile TOP_OUT=build/signoff/tks_top \
+	    REPORT=build/flat_timing/$(CORNER).rpt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER).log 2>&1
+	cat build/flat_timing/$(CORNER).rpt | head -8
 
 # ---------------------------------------------------------------- scan flush and reset X check
 # Both levels are simulated from their netlists, the top with the tile's own

@@ -49,12 +49,14 @@ source constraints/tks_top.func.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- reports
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set file [open $report w]
 puts $file "corner $corner"
-puts $file [format "%-28s %10s" "setup worst slack ps" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]]
-puts $file [format "%-28s %10s" "setup TNS ps" [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
-puts $file [format "%-28s %10s" "hold worst slack ps" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
-puts $file [format "%-28s %10s" "hold TNS ps" [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
+puts $file [format "%-28s %10.1f" "setup worst slack ps" $setup]
+puts $file [format "%-28s %10.1f" "setup TNS ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "%-28s %10.1f" "hold worst slack ps" $hold]
+puts $file [format "%-28s %10.1f" "hold TNS ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $file
 
 # Worst paths of each kind, and the paths between the two clocks with their
@@ -70,3 +72,9 @@ foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
 }
 report_clock_skew -setup >> $report
 report_clock_skew -hold >> $report
+
+# ---------------------------------------------------------------- verdict
+if {$setup < 0.0 || $hold < 0.0} {
+    error [format "flat timing at %s fails: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+}
+puts [format "flat timing at %s passes: setup %.1f ps, hold %.1f ps" $corner $setup $hold]

@@ -9,6 +9,12 @@ set rtl_list              flow/tks_top.f
 set sdc_file              constraints/tks_top.func.sdc
 set threads               4
 
+# Detailed routing is most of the top's run time, so make gives that stage
+# eight threads. The count is pinned per stage, so a rerun repeats exactly.
+if {[info exists ::env(THREADS)]} {
+    set threads           $::env(THREADS)
+}
+
 # ---------------------------------------------------------------- kit
 set platform              $::env(FLOW_HOME)/platforms/asap7
 set tech_lef              $platform/lef/asap7_tech_1x_201209.lef
@@ -149,6 +155,13 @@ set repair_passes         200
 
 # ---------------------------------------------------------------- routing
 set layer_adjustment      0.25
+
+# Nets that repair and legalization move come back from the incremental
+# route with detours through the merge band, so design repair runs again on
+# the routed parasitics, in rounds, with margins against the next detour.
+set route_repair_rounds   2
+set route_slew_margin     10
+set route_cap_margin      10
 set route_end_iteration   64
 
 # Fill of each threshold voltage, since a gap takes the implant of its
