@@ -15,10 +15,10 @@ YOSYS     := yosys -c
 
 .PHONY: all ci ci-flow tile tile-synth tile-floorplan tile-pins tile-tapcell tile-pdn tile-scan-replace \
         tile-global-place tile-scan-stitch tile-place tile-image tile-check-floorplan \
-        tile-cts tile-global-route tile-route tile-final tile-vt tile-final-outputs tile-gds tile-views \
+        tile-cts tile-global-route tile-route tile-final tile-vt tile-final-outputs tile-final-image tile-gds tile-views \
         tile-check-floorplan-fails top top-views top-synth top-floorplan top-pins top-tapcell top-pdn \
         top-scan-replace top-global-place top-scan-stitch top-place top-image top-tile-latency top-cts \
-        top-global-route top-route top-final top-final-outputs top-vt top-gds clean-tile clean-top
+        top-global-route top-route top-final top-final-outputs top-vt top-eco top-net-names top-final-image top-gds clean-tile clean-top
 
 all: tile
 
@@ -44,7 +44,7 @@ TILE_SETTINGS := flow/settings/tks_tile.tcl
 TILE_SDC      := constraints/tks_tile.func.sdc constraints/tks_tile.sdc
 TILE_COMMON   := flow/common.tcl $(TILE_SETTINGS) $(TILE_SDC)
 
-tile: tile-place tile-image tile-check-floorplan tile-gds tile-views
+tile: tile-place tile-image tile-check-floorplan tile-gds tile-views tile-final-image
 
 tile-synth:
 	$(STAGE) $(TILE)/1_synth.stamp --log $(TILE)/logs/1_synth.log \
@@ -104,7 +104,7 @@ tile-image: tile-place
 	$(STAGE) $(TILE)/9_place_image.stamp --log $(TILE)/logs/9_place_image.log \
 	    --inputs $(TILE)/9_place.odb flow/image.tcl $(TILE_SETTINGS) \
 	    --outputs $(TILE)/9_place.png \
-	    -- $(TILE_ENV) $(OPENROAD) flow/image.tcl
+	    -- $(TILE_ENV) STAGE=9_place RESOLUTION=0.04 $(OPENROAD) flow/image.tcl
 
 tile-cts: tile-place
 	$(STAGE) $(TILE)/10_cts.stamp --log $(TILE)/logs/10_cts.log \
@@ -145,6 +145,12 @@ tile-final-outputs: tile-vt
 	    --inputs $(TILE)/$(TILE_LAST).odb flow/final_outputs.tcl $(TILE_COMMON) \
 	    --outputs $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef $(TILE)/reports/final.rpt \
 	    -- $(TILE_ENV) STAGE=$(TILE_LAST) $(OPENROAD) flow/final_outputs.tcl
+
+tile-final-image: tile-final-outputs
+	$(STAGE) $(TILE)/final_image.stamp --log $(TILE)/logs/final_image.log \
+	    --inputs $(TILE)/final.odb flow/image.tcl $(TILE_SETTINGS) \
+	    --outputs $(TILE)/final.png \
+	    -- $(TILE_ENV) STAGE=final RESOLUTION=0.1 $(OPENROAD) flow/image.tcl
 
 # GDS from the final DEF, with the platform's layer map and cell layouts
 KIT       := $(FLOW_HOME)/platforms/asap7
@@ -207,7 +213,7 @@ TOP_TILE     := $(TOP_VIEWS)/tks_tile.lef $(TOP_VIEWS)/tks_tile_SS.lib $(TOP_VIE
 TOP_COMMON   := flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
 VIEW_INPUTS  := $(TILE)/9_place.odb flow/abstract.tcl flow/common.tcl $(TILE_SETTINGS) $(TILE_SDC)
 
-top: top-place top-image top-gds
+top: top-place top-image top-gds top-final-image
 
 top-views: tile-place
 	$(STAGE) $(TRIAL_VIEWS)/SS.stamp --log $(TOP)/logs/0_views_SS.log \
@@ -287,7 +293,14 @@ top-image: top-place
 	$(STAGE) $(TOP)/9_place_image.stamp --log $(TOP)/logs/9_place_image.log \
 	    --inputs $(TOP)/9_place.odb flow/image.tcl $(TOP_SETTINGS) \
 	    --outputs $(TOP)/9_place.png \
-	    -- $(TOP_ENV) $(OPENROAD) flow/image.tcl
+	    -- $(TOP_ENV) STAGE=9_place RESOLUTION=0.04 $(OPENROAD) flow/image.tcl
+
+# Picture of the routed top, small enough for the README
+top-final-image: top-final-outputs
+	$(STAGE) $(TOP)/final_image.stamp --log $(TOP)/logs/final_image.log \
+	    --inputs $(TOP)/final.odb flow/image.tcl $(TOP_SETTINGS) \
+	    --outputs $(TOP)/final.png \
+	    -- $(TOP_ENV) STAGE=final RESOLUTION=0.25 $(OPENROAD) flow/image.tcl
 
 # Tile clock insertion for the top's tree, from the tile's final database or,
 # while the tile is not routed yet, an earlier one with its tree
@@ -324,9 +337,23 @@ top-final: top-route
 	    --outputs $(TOP)/13_final.odb $(TOP)/13_final.spef \
 	    -- $(TOP_ENV) $(OPENROAD) flow/final.tcl
 
-TOP_LAST := 14_vt
+# Timing ECO on the routed database after Vt recovery, with the routed
+# extraction; only nets whose pins change are routed again
+top-eco: top-vt
+	$(STAGE) $(TOP)/15_eco.stamp --log $(TOP)/logs/15_eco.log \
+	    --inputs $(TOP)/14_vt.odb $(TOP)/13_final.spef flow/eco_top.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/15_eco.odb $(TOP)/reports/15_eco.rpt \
+	    -- $(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco_top.tcl
 
-top-final-outputs: top-vt
+top-net-names: top-eco
+	$(STAGE) $(TOP)/16_net_names.stamp --log $(TOP)/logs/16_net_names.log \
+	    --inputs $(TOP)/15_eco.odb flow/net_names.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/16_net_names.odb $(TOP)/reports/16_net_names.rpt \
+	    -- $(TOP_ENV) STAGE=15_eco $(OPENROAD) flow/net_names.tcl
+
+TOP_LAST := 16_net_names
+
+top-final-outputs: top-net-names
 	$(STAGE) $(TOP)/final.stamp --log $(TOP)/logs/final.log \
 	    --inputs $(TOP)/$(TOP_LAST).odb flow/final_outputs.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/reports/final.rpt \
@@ -355,14 +382,17 @@ clean-top:
 
 # Flat timing of both levels at one corner, from the sign-off command's
 # final netlists and extractions
-CORNER ?= SS
+CORNER      ?= SS
+TILE_SIGNOFF ?= build/signoff/tks_tile
+TOP_SIGNOFF  ?= build/signoff/tks_top
 
 flat-timing:
 	mkdir -p build/flat_timing
-	env CORNER=$(CORNER) TILE_OUT=build/signoff/tks_tile TOP_OUT=build/signoff/tks_top \
+	env CORNER=$(CORNER) TILE_OUT=$(TILE_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) \
 	    REPORT=build/flat_timing/$(CORNER).rpt \
-	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER).log 2>&1
-	cat build/flat_timing/$(CORNER).rpt | head -8
+	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER).log 2>&1 || \
+	    { tail -n 5 build/flat_timing/$(CORNER).log; exit 1; }
+	head -n 5 build/flat_timing/$(CORNER).rpt
 
 # ---------------------------------------------------------------- scan flush and reset X check
 # Both levels are simulated from their netlists, the top with the tile's own

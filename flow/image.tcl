@@ -1,12 +1,14 @@
 # -----------------------------------------------------------------------------
-# image.tcl : picture of the placed tile
+# image.tcl : picture of a placed or routed level
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
-read_db $build/9_place.odb
+set stage      $::env(STAGE)
+set resolution $::env(RESOLUTION)
+read_db $build/$stage.odb
 
-# Supply straps hidden, so that the cells show
-save_image -resolution 0.04 \
+# Supply straps hidden, so that the cells and signal wires show
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $build/9_place.png
+    $build/$stage.png

@@ -62,16 +62,25 @@ def main():
         if abs(block.dbu - layout.dbu) > 1e-9:
             sys.exit(f"stream.py: {path} has a database unit of {block.dbu}, the DEF {layout.dbu}")
         target.copy_shapes(source)
+
+        # Each child cell is mapped once. A bounding box is read before any
+        # instance goes in, since every read after an insertion updates the
+        # whole layout and made the top's stream take over half an hour.
+        mapping = {}
         for inst in source.each_inst():
             child = block.cell(inst.cell_index)
+            if child.name in mapping:
+                continue
             mapped = layout.cell(child.name)
             if mapped is None:
                 mapped = layout.create_cell(child.name)
                 mapped.copy_tree(child)
             elif mapped.bbox() != child.bbox():
                 sys.exit(f"stream.py: {child.name} differs between {path} and the top")
+            mapping[child.name] = mapped.cell_index()
+        for inst in source.each_inst():
             array = inst.cell_inst.dup()
-            array.cell_index = mapped.cell_index()
+            array.cell_index = mapping[block.cell(inst.cell_index).name]
             target.insert(array)
 
     # Top cell and its tree only
@@ -87,7 +96,10 @@ def main():
     if orphans:
         sys.exit(f"stream.py: cells outside {options.top}: {' '.join(sorted(orphans))}")
 
-    output.write(options.out)
+    # No timestamps, so that the same layout streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    output.write(options.out, save)
     print(f"{options.out}: {sum(1 for _ in output.each_cell())} cells")
 
 

@@ -14,3 +14,18 @@ tks_tile,setup_slack_ns,0.011201
 tks_tile,synth_cells,8754
 tks_tile,timed_endpoints,10838
 tks_tile,wire_length_um,50439.3
+tks_top,bench_cycles,33804
+tks_top,bench_scores_per_cycle,60.58
+tks_top,bench_single_query_inserts_per_cycle,0.5
+tks_top,cell_area_um2,7060.9
+tks_top,core_area_um2,40561.6
+tks_top,die_area_um2,41574
+tks_top,excepted_endpoints,0
+tks_top,exceptions,1
+tks_top,hold_slack_ns,-0.000608
+tks_top,period_ns,0.909
+tks_top,power_mw,64.6489
+tks_top,setup_slack_ns,-0.038044
+tks_top,synth_cells,31662
+tks_top,timed_endpoints,40546
+tks_top,wire_length_um,345966

@@ -25,7 +25,7 @@ check() {
 # ---------------------------------------------------------------- build
 # Every level to GDS and its views. A failed build stops here, since each
 # check below would only fail on a missing file.
-make tile top-gds || { echo "signoff: the build failed"; exit 1; }
+make tile top-gds top-final-image || { echo "signoff: the build failed"; exit 1; }
 
 # ---------------------------------------------------------------- sign-off command
 check tks_tile signoff run signoff/tks_tile.toml

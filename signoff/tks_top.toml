@@ -102,6 +102,12 @@ VSS = [
     ["M9", 311.48,  91.7], ["M9", 311.48,  94.9], ["M9", 311.48,  98.1], ["M9", 311.48, 101.3], ["M9", 311.48, 104.5],
 ]
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers only OKAY (0) or SLVERR (2), so the low bit of each response is always 0"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

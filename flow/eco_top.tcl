@@ -1,0 +1,120 @@
+# -----------------------------------------------------------------------------
+# eco_top.tcl : timing ECO on the top's routed database
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage 14_vt $corners
+source $platform/setRC.tcl
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+foreach corner $corners {
+    read_spef -corner $corner $build/13_final.spef
+}
+
+set block  [ord::get_db_block]
+set report $build/reports/15_eco.rpt
+file delete $report
+
+proc report_functional {report title} {
+    global scan_enable
+    set file [open $report a]
+    puts $file "\n$title, scan_en held at 0"
+    close $file
+    set_case_analysis 0 [get_ports $scan_enable]
+    report_corners $report
+    unset_case_analysis [get_ports $scan_enable]
+}
+
+# Pins and place of every net, to find the nets that the repair touches
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+report_functional $report "Routed, before the ECO"
+utl::redirectFileAppendBegin $report
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
+
+# ---------------------------------------------------------------- repair
+# Only cells that the repair adds or resizes may move: every other cell is
+# locked through legalization and placed again after it.
+set shapes_before [net_shapes]
+remove_fillers
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![info exists master_before($name)]} continue
+    if {$master_before($name) ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+}
+detailed_placement
+foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved are counted for the report
+set shapes_after [net_shapes]
+set changed 0
+dict for {name pins} $shapes_after {
+    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
+        incr changed
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/15_eco_congestion.rpt
+
+# ---------------------------------------------------------------- route
+# Routed again only on the changed nets, the router stopped on pins of
+# untouched cells that had no access point left (DRT-1231), one pin an
+# attempt and three minutes each. Every signal wire is therefore destroyed
+# and the whole design routed again on its global routes.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
+detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build/reports/15_eco_drc.rpt \
+    -verbose 1
+
+set markers [detailed_route_num_drvs]
+if {$markers} {
+    error "the ECO's detailed route left $markers violations, listed in $build/reports/15_eco_drc.rpt"
+}
+if {[check_antennas -report_file $build/reports/15_eco_antennas.rpt]} {
+    error "check_antennas found violations after the ECO's detailed route"
+}
+global_connect
+check_supplies
+
+set file [open $report a]
+puts $file "\nNets whose pins changed or moved: $changed"
+close $file
+
+write_stage 15_eco
