@@ -312,16 +312,38 @@ to 3 and the flags of all nodes, and the seven merge nodes for about 9,000.
 9.2 Outline
 -----------
 
-The tile's core is sized from its cell area with scan flops and taps at 58%
-utilization, with a height of 3.25 times its width, so that its span along the south
-edge is close to that of its bank's pins. This gives a tile of 31.2 x 96.1 um.
+The outline is fixed at RTL freeze (section 10). Both levels are sized by the
+floorplan stage from their own netlist after scan replacement, as follows.
 
-The die is 352.4 x 117.5 um (3.00:1). Its width is eight tiles at a pitch of
-33.264 um (channels of 2.05 um), an east column of 83.9 um for the heap, the SRAMs and
-the control, and the core margins. Its height is the tile, a feeder strip of 7.56 um
-and a merge band of 11.61 um. The top's own cells fill 38% of the area that the
-macros leave free, because the east column holds most of them and its one-cycle loops
-need room.
+The tile's core holds its cell area (1,350.5 um2), the growth from scan flops
+(195.0 um2) and its 868 taps at 58% utilization, with a height of 3.25 times its
+width, so that its span along the south edge is close to that of its bank's 152
+pins. The core is 28.944 x 93.690 um, and a margin of 1.08 um on each side gives a
+tile of 31.104 x 95.850 um (2,981.3 um2).
+
+The top's core holds its own cells (4,891.2 um2), their scan growth (661.7 um2) and
+3,638 taps at 38% of the area that the macros leave free, plus the macros
+themselves (eight tiles and six SRAMs, 25,084.8 um2). That is 39,840 um2, and at a
+core of 1:3 it is 351.000 x 115.560 um, rounded up to whole sites and rows. With
+margins of 1.08 um the die is fixed at 3:1 from its height.
+
+.. table:: Die outline at RTL freeze
+
+   ===============  ==============  ==============  ==============
+   Level            Width           Height          Area
+   ===============  ==============  ==============  ==============
+   tks_tile         31.104 um       95.850 um       2,981.3 um2
+   tks_top (die)    353.160 um      117.720 um      41,574.0 um2
+   ===============  ==============  ==============  ==============
+
+Within that height, the tile row takes 95.85 um, the feeder strip at the south
+edge 7.56 um and the merge band at the north 12.15 um, inside margins of 1.08 um.
+Across the width, the eight tiles stand at a pitch of 33.264 um (channels of
+2.16 um) from 1.296 um, and the east column, 86.8 um wide, holds the heap, the SRAMs and the
+control. The utilization of 38% is low because the channels, the macro halos and
+the rows cut beside the tiles take about a third of the free area, and the east
+column, which holds most of the top's own cells and its one-cycle loops, filled to
+about 90% at 45%.
 
 9.3 Tile port budgets
 ---------------------
@@ -331,3 +353,24 @@ its north edge, within 15 um. An input therefore arrives 120 ps after the clock 
 clock-to-output and 60 ps of wire and buffer), and an output must arrive 150 ps
 before it (60 ps of wire and buffer, a 50 ps input mux and 40 ps of setup). Scan
 ports have half a period.
+
+10. RTL freeze
+==============
+
+The RTL of both levels is frozen at the state in which both levels were first
+routed and signed off in full (run P8), together with the outline of section 9.2.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is named with that reason in the run that follows it.
+
+The following changes are known to be needed, each with its reason from run P8:
+
+.. table:: RTL changes pending after the freeze
+
+   ==============================  =============================================  ==================
+   Change                          Reason                                         Source
+   ==============================  =============================================  ==================
+   Tile assertions wait for a      they fire from a random start before the       top gate-level
+   first reset                     first reset reaches the tile                   simulation
+   ``res_ready`` kept off the      the enable misses setup at SS, because the     top setup at SS
+   results' output clock gate      gate's clock is early
+   ==============================  =============================================  ==================

@@ -36,6 +36,12 @@ extracted. Empty cells were not measured.
    P6f  tks_top   clock tree          -46.4   -0.297  -0.1                    6,784     ``p6_top_clock_route.rst``
    P6h  tks_top   global route        -373.3  -40.6   -9.5     0                        ``p6_top_clock_route.rst``
    P7   tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p4_tile_route.rst``
+   P8a  tks_top   global route        -35.9   -0.136  +1.8     0                        ``p8_top_route_eco.rst``
+   P8b  tks_top   detailed route      -34.3   -0.117  -7.9               0              ``p8_top_route_eco.rst``
+   P8c  tks_top   Vt recovery         -34.3   -0.117  -7.9               0              ``p8_top_route_eco.rst``
+   P8d  tks_top   ECO, routed         -32.3   -0.235  -0.6               0              ``p8_top_route_eco.rst``
+   P8f  tks_top   sign-off (FAIL)     -38.0   -0.272  -0.6               0    7,061     ``p8_top_route_eco.rst``
+   P8   tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p8_top_route_eco.rst``
    ===  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
