@@ -46,7 +46,6 @@ module tks_results
   logic [COUNT_W-1:0]             occupied;
   logic [COUNT_W-1:0]             free;
   logic [COUNT_W-1:0]             free_kept;
-  logic                           output_gated_clk;
 
   // Popped entry
   // Only real entries are sent, and the last pop of a query with none sends the
@@ -123,15 +122,13 @@ module tks_results
     end
   end
 
-  tks_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (output_gated_clk)
-  );
-
-  always_ff @(posedge output_gated_clk) begin
-    {res_last, res_qid, res_score, res_id} <= entry[read_pointer];
+  // The output register loads through its own enable, not a clock gate. Since
+  // load follows res_ready, a gate there would take the port into a gate
+  // enable whose clock runs well ahead of the port registers' clock.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      {res_last, res_qid, res_score, res_id} <= entry[read_pointer];
+    end
   end
 
   assign last_taken = taken && res_last;

@@ -239,15 +239,26 @@ module tks_tile
     end
   end
 
+`ifndef SYNTHESIS
   // Every credit is a beat in storage, owed, on the credit output, on its way
-  // to the bank, or held by the bank. The check waits for the port as well, because the counters are
-  // unknown until the first reset has reached them.
+  // to the bank, or held by the bank. The counters are unknown until the first
+  // reset has reached them, and a random start can hold the reset low for the
+  // first cycles, so the check waits until a reset has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && !reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !reset && reset_seen) begin
       assert (BLOCK_DEPTH >= 2 && BLOCK_DEPTH <= 6);
       assert (held <= 5'(CREDITS));
       assert (held + 5'(owed) + 5'(in_credit) + 5'(granted) + 5'(outstanding) == 5'(CREDITS));
     end
   end
+`endif
 
 endmodule

@@ -163,13 +163,25 @@ module tks_tile_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // A random start can hold the reset low for the first cycles, before the
+  // first reset has arrived, so the checks wait until one has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue use
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!pop || head_valid);
       assert (count <= 3'(BLOCK_DEPTH));
       assert (full == (count == 3'(BLOCK_DEPTH)));
     end
   end
+`endif
 
 endmodule

@@ -77,12 +77,24 @@ module tks_tile_credit #(
     end
   end
 
+`ifndef SYNTHESIS
+  // A random start can hold the reset low for the first cycles, before the
+  // first reset has arrived, so the checks wait until one has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Counter ranges
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (owed <= 4'(CREDITS));
       assert (outstanding <= 4'(CREDITS));
     end
   end
+`endif
 
 endmodule

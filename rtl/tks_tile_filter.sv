@@ -148,11 +148,23 @@ module tks_tile_filter
     end
   end
 
+`ifndef SYNTHESIS
+  // A random start can hold the reset low for the first cycles, before the
+  // first reset has arrived, so the checks wait until one has been seen.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No credited beat lost
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!accept || !input_valid || input_leave);
     end
   end
+`endif
 
 endmodule

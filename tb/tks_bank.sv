@@ -34,6 +34,10 @@ module tks_bank #(
   input  logic [7:0]        nocredit_request,
   input  logic [1:0]        nocredit_tag,
   input  logic              nocredit_last,
+  input  logic [7:0]        direct_request,
+  input  logic [127:0]      direct_score,
+  input  logic [1:0]        direct_tag,
+  input  logic              direct_last,
 
   output logic [3:0]        busy,
   output logic [3:0][17:0]  rows_sent,
@@ -88,6 +92,7 @@ module tks_bank #(
   logic [7:0]       tag_lanes   [4];
   logic [15:0]      bank_thr    [4];
   logic [7:0]       nocredit_seen;
+  logic [7:0]       direct_seen;
   logic [31:0]      gap_state;
   int               next_tag;
 
@@ -182,6 +187,7 @@ module tks_bank #(
       busy = '0;
       launch_seen = launch;
       nocredit_seen = nocredit_request;
+      direct_seen = direct_request;
       for (int t = 0; t < 4; t++) begin
         bank_thr[t] = 16'hFFFF;
       end
@@ -215,6 +221,17 @@ module tks_bank #(
         tag = int'(nocredit_tag);
         beat = '0;
         beat_last = nocredit_last;
+      end else if (direct_request != direct_seen) begin
+        // directed beat on request, spending a credit
+        direct_seen = direct_seen + 1;
+        if (credits == 0) begin
+          report("directed beat requested without a credit");
+        end
+        send = 1'b1;
+        tag = int'(direct_tag);
+        beat = direct_score;
+        beat_last = direct_last;
+        credits--;
       end else begin
         gap_state = xorshift32(gap_state);
         gap = (gap_state % 100) < gap_percent;

@@ -282,6 +282,10 @@ module tks_tb;
   logic [7:0]             nocredit_request [8];
   logic [1:0]             nocredit_tag;
   logic                   nocredit_last;
+  logic [7:0]             direct_request   [8];
+  logic [127:0]           direct_score;
+  logic [1:0]             direct_tag;
+  logic                   direct_last;
 
   logic [3:0]             bank_busy        [8];
   logic [3:0][17:0]       bank_rows_sent   [8];
@@ -318,6 +322,10 @@ module tks_tb;
       .nocredit_request (nocredit_request[b]),
       .nocredit_tag     (nocredit_tag),
       .nocredit_last    (nocredit_last),
+      .direct_request   (direct_request[b]),
+      .direct_score     (direct_score),
+      .direct_tag       (direct_tag),
+      .direct_last      (direct_last),
       .busy             (bank_busy[b]),
       .rows_sent        (bank_rows_sent[b]),
       .credits          (bank_credits[b]),
@@ -601,6 +609,106 @@ module tks_tb;
     end
   end
 
+`ifdef INTERNAL_PROBES
+  // ---------------------------------------------------------------------------
+  // Threshold relay latency, probed inside the design
+  // ---------------------------------------------------------------------------
+
+  // The sign-off bench may not reach inside dut, and a netlist has none of
+  // these names, so this part is built only with INTERNAL_PROBES defined.
+
+  logic [7:0]            root_written;
+  logic [7:0][1:0]       root_tag;
+  logic [7:0][15:0]      root_value;
+  logic                  root_pending;
+  logic                  root_start;
+  logic [1:0]            root_pending_tag;
+  logic [7:0][3:0]       tile_running;
+  logic [7:0][3:0]       tile_running_seen;
+  logic [7:0][3:0][15:0] tile_threshold;
+  logic [7:0][3:0][15:0] tile_expected;
+
+  for (genvar b = 0; b < 8; b++) begin : gen_probe
+    assign tile_running[b]   = dut.g_bank[b].u_tile.running;
+    assign tile_threshold[b] = dut.g_bank[b].u_tile.threshold;
+  end
+
+  initial begin
+    root_written = '0;
+    root_pending = 1'b0;
+    root_start = 1'b0;
+    root_pending_tag = '0;
+    tile_running_seen = '0;
+    tile_expected = '1;
+  end
+
+  always @(negedge core_clk) begin
+    int written;
+    int at_bank;
+    int at_tile;
+    logic [1:0] tag;
+    logic [15:0] value;
+
+    written = cycle % 8;
+    at_bank = (cycle + 6) % 8;
+    at_tile = (cycle + 5) % 8;
+
+    // root written at the last rising edge, read back from the root registers
+    root_written[written] = root_pending;
+    root_tag[written] = root_pending_tag;
+    if (root_start || dut.u_select.u_heap.root_empty[root_pending_tag]) begin
+      root_value[written] = 16'hFFFF;
+    end else begin
+      root_value[written] = dut.u_select.u_heap.root_key[root_pending_tag][39:24];
+    end
+    if (!core_rst_n) begin
+      root_written = '0;
+    end
+
+    // a start or an insertion that writes the root at the next rising edge
+    root_pending = dut.u_select.u_heap.operation_valid
+                   && (dut.u_select.u_heap.operation_start
+                       || (dut.u_select.u_heap.operation_insert
+                           && dut.u_select.u_heap.root_write));
+    root_start = dut.u_select.u_heap.operation_start;
+    root_pending_tag = dut.u_select.u_heap.operation_qid;
+
+    // Tile threshold registers as the tile loads them, but from the root
+    // write three edges back instead of the tile's own threshold inputs.
+    for (int b = 0; b < 8; b++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (!tile_running_seen[b][q]) begin
+          tile_expected[b][q] = 16'hFFFF;
+        end else if (root_written[at_tile] && root_tag[at_tile] == 2'(q)) begin
+          tile_expected[b][q] = root_value[at_tile];
+        end
+      end
+    end
+    tile_running_seen = tile_running;
+
+    if (core_rst_n && core_high_edge != NEVER && cycle >= core_high_edge + 12) begin
+      tag = root_tag[at_bank];
+      value = root_value[at_bank];
+      for (int b = 0; b < 8; b++) begin
+        relay_bank_latency: assert (bank_thr_valid[b] == root_written[at_bank]
+                                    && (!bank_thr_valid[b]
+                                        || (bank_thr_qid[b] == tag && bank_thr[b] == value)))
+        else begin
+          report($sformatf("bank %0d: threshold port %b %0d %h, root write 2 cycles back %b %0d %h",
+                           b, bank_thr_valid[b], bank_thr_qid[b], bank_thr[b],
+                           root_written[at_bank], tag, value));
+        end
+        for (int q = 0; q < 4; q++) begin
+          relay_tile_latency: assert (tile_threshold[b][q] == tile_expected[b][q]) else begin
+            report($sformatf("tile %0d: filter threshold of tag %0d is %h, root writes give %h",
+                             b, q, tile_threshold[b][q], tile_expected[b][q]));
+          end
+        end
+      end
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------------------
   // Register port checks around a cfg reset
   // ---------------------------------------------------------------------------
@@ -709,6 +817,7 @@ module tks_tb;
 
   int idle_tally;
   int nocredit_tally;
+  int direct_tally;
   int insert_floor;
   int starts_taken;
 
@@ -1026,7 +1135,7 @@ module tks_tb;
   task automatic check_model_counters();
     logic [31:0] inserts;
     if (case_memory[7] != 0) begin
-      expect_reg(ADDR_BEATS, case_memory[3][31:0]);
+      expect_reg(ADDR_BEATS, case_memory[3][31:0] + 32'(direct_tally));
       expect_reg(ADDR_RESULTS, case_memory[4][31:0]);
       expect_reg(ADDR_IDLE_DROPS, case_memory[5][31:0]);
       expect_reg(ADDR_NOCREDIT, 32'd0);
@@ -1083,6 +1192,151 @@ module tks_tb;
     core_reset_release();
     cfg_reset_release();
     core_reset_settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Threshold timing at the tile filters
+  // ---------------------------------------------------------------------------
+
+  task automatic send_direct(int bank, logic [127:0] beat, int tag, logic last_flag);
+    direct_score = beat;
+    direct_tag = 2'(tag);
+    direct_last = last_flag;
+    direct_request[bank] = direct_request[bank] + 1;
+    direct_tally++;
+  endtask
+
+  task automatic wait_credits();
+    logic full;
+    do begin
+      step(1);
+      full = 1'b1;
+      for (int b = 0; b < 8; b++) begin
+        full &= (bank_credits[b] == CREDITS);
+      end
+    end while (!full);
+  endtask
+
+  // One beat from bank 0 whose lane 0 becomes the root of a query of k = 1
+  task automatic insert_root(int tag, logic [15:0] value, output int taken_edge,
+                             output int update_edge);
+    send_direct(0, {{7{16'hFFFF}}, value}, tag, 1'b0);
+    taken_edge = cycle + 1;
+    update_edge = NEVER;
+    for (int waited = 0; waited < 300 && update_edge == NEVER; waited++) begin
+      step(1);
+      if (thr_last[tag] == value && update_cycle[tag] >= taken_edge) begin
+        update_edge = update_cycle[tag];
+      end
+    end
+    if (update_edge == NEVER) begin
+      report($sformatf("no threshold update %h for tag %0d within 300 cycles", value, tag));
+    end
+  endtask
+
+  // A beat that the feeder takes at the edge at which an update appears on
+  // bankN_thr, or later, meets the new threshold at its tile's filter, and a
+  // beat taken one edge earlier meets the old one. The latency of a lone
+  // insertion is measured first and then used to time every bank's two beats
+  // around the next update. Only a dropped beat returns its credit as soon as
+  // three cycles after the feeder takes it.
+  task automatic check_filter_timing(int tag);
+    logic [15:0] old_root;
+    logic [15:0] new_root;
+    logic [15:0] probe;
+    logic [7:0]  early;
+    logic [7:0]  on_time;
+    int          taken_edge;
+    int          update_edge;
+    int          latency;
+    int          predicted;
+    int          rounds_checked;
+
+    reg_write(q_k(tag), 32'd1);
+    starts_taken++;
+    command(tag, CMD_START);
+    wait_running(tag);
+
+    // latency of a lone insertion
+    old_root = 16'h8000;
+    insert_root(tag, old_root, taken_edge, update_edge);
+    latency = update_edge - taken_edge;
+
+    // beats on both sides of the next update
+    rounds_checked = 0;
+    for (int round = 0; round < 4 && rounds_checked == 0 && update_edge != NEVER; round++) begin
+      new_root = old_root >> 1;
+      probe = new_root + (new_root >> 1);
+      wait_credits();
+      send_direct(0, {{7{16'hFFFF}}, new_root}, tag, 1'b0);
+      taken_edge = cycle + 1;
+      predicted = taken_edge + latency;
+      step(predicted - 2 - cycle);
+      for (int b = 0; b < 8; b++) begin
+        send_direct(b, {8{probe}}, tag, 1'b0);
+      end
+      step(1);
+      for (int b = 0; b < 8; b++) begin
+        send_direct(b, {8{probe}}, tag, 1'b0);
+      end
+
+      // credit pulses three and four cycles after the first beat is taken
+      early = '0;
+      on_time = '0;
+      while (cycle < predicted + 3) begin
+        @(negedge core_clk);
+        for (int b = 0; b < 8; b++) begin
+          if (cycle == predicted + 2) begin
+            early[b] = bank_credit[b];
+          end
+          if (cycle == predicted + 3) begin
+            on_time[b] = bank_credit[b];
+          end
+        end
+      end
+
+      update_edge = NEVER;
+      for (int waited = 0; waited < 300 && update_edge == NEVER; waited++) begin
+        if (thr_last[tag] == new_root && update_cycle[tag] >= taken_edge) begin
+          update_edge = update_cycle[tag];
+        end
+        step(1);
+      end
+      if (update_edge == NEVER) begin
+        report($sformatf("no threshold update %h for tag %0d within 300 cycles", new_root, tag));
+      end else if (update_edge == predicted) begin
+        rounds_checked++;
+        for (int b = 0; b < 8; b++) begin
+          filter_old_threshold: assert (!early[b]) else begin
+            report($sformatf("bank %0d: beat taken one edge before the update to %h was dropped",
+                             b, new_root));
+          end
+          filter_new_threshold: assert (on_time[b]) else begin
+            report($sformatf("bank %0d: beat taken at the edge of the update to %h was kept",
+                             b, new_root));
+          end
+        end
+      end else begin
+        $display("note: insertion latency moved from %0d to %0d cycles, round repeated", latency,
+                 update_edge - taken_edge);
+        latency = update_edge - taken_edge;
+      end
+      old_root = new_root;
+    end
+    if (rounds_checked == 0) begin
+      report("threshold timing at the tile filters not checked");
+    end
+    $display("filter timing: insertion latency %0d cycles, %0d round(s) checked on 8 banks",
+             latency, rounds_checked);
+
+    // end of the query, without results
+    command(tag, CMD_ABORT);
+    wait_credits();
+    for (int b = 0; b < 8; b++) begin
+      send_direct(b, '1, tag, 1'b1);
+    end
+    wait_status(tag, STATE_IDLE, 1'b0);
+    wait_credits();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1161,6 +1415,7 @@ module tks_tb;
   endtask
 
   task automatic run_lastfilter();
+    check_filter_timing(1);
     bank_filter = 1'b1;
     run_group(0, 4);
     run_group(4, 4);
@@ -1641,6 +1896,10 @@ module tks_tb;
     band_lanes = '0;
     nocredit_tag = '0;
     nocredit_last = 1'b0;
+    direct_score = '0;
+    direct_tag = '0;
+    direct_last = 1'b0;
+    direct_tally = 0;
     starts_taken = 0;
     updates_since_reset = 0;
     send_enable = 1'b0;
@@ -1650,6 +1909,7 @@ module tks_tb;
     ready_percent = 8'd100;
     for (int b = 0; b < 8; b++) begin
       nocredit_request[b] = '0;
+      direct_request[b] = '0;
     end
 
     #(0.1);
