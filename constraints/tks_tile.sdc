@@ -50,17 +50,24 @@ if {[info exists ::tile_views]} {
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 
+# The top's hold repair reads the tile through its timing view, which can be a
+# few picoseconds optimistic against flat timing. Every pin therefore keeps
+# this much hold of its own: inputs may change that early, and outputs hold
+# that long after the mean clock arrival.
+set boundary_hold_margin   5
+set hold_min_delay         [expr {-$boundary_hold_margin}]
+
 set_input_delay  -max $feeder_input_budget  {*}$core_reference $feeder_inputs
-set_input_delay  -min 0                     {*}$core_reference $feeder_inputs
+set_input_delay  -min $hold_min_delay      {*}$core_reference $feeder_inputs
 set_output_delay -max $output_budget        {*}$core_reference $feeder_outputs
-set_output_delay -min 0                     {*}$core_reference $feeder_outputs
+set_output_delay -min $hold_min_delay      {*}$core_reference $feeder_outputs
 
 set_input_delay  -max $merge_input_budget   {*}$core_reference $merge_inputs
-set_input_delay  -min 0                     {*}$core_reference $merge_inputs
+set_input_delay  -min $hold_min_delay      {*}$core_reference $merge_inputs
 set_output_delay -max $output_budget        {*}$core_reference $merge_outputs
-set_output_delay -min 0                     {*}$core_reference $merge_outputs
+set_output_delay -min $hold_min_delay      {*}$core_reference $merge_outputs
 
 set_input_delay  -max $scan_budget          {*}$core_reference $scan_inputs
-set_input_delay  -min 0                     {*}$core_reference $scan_inputs
+set_input_delay  -min $hold_min_delay      {*}$core_reference $scan_inputs
 set_output_delay -max $scan_budget          {*}$core_reference $scan_outputs
-set_output_delay -min 0                     {*}$core_reference $scan_outputs
+set_output_delay -min $hold_min_delay      {*}$core_reference $scan_outputs

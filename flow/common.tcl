@@ -99,6 +99,21 @@ proc report_corners {report} {
     close $file
 }
 
+# Functional figures hold scan_en at 0, as sign-off's func mode does
+proc report_functional {report title} {
+    global scan_enable
+    set file [open $report a]
+    puts $file "\n$title, scan_en held at 0"
+    close $file
+    set_case_analysis 0 [get_ports $scan_enable]
+    report_corners $report
+    unset_case_analysis [get_ports $scan_enable]
+}
+
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 proc write_stage {name} {
     global build
     write_db $build/$name.odb

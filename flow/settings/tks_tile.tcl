@@ -86,11 +86,18 @@ set clock_root_buffer     BUFx12_ASAP7_75t_L
 # alone, so the tile keeps that much over the SDC's uncertainty.
 set setup_margin          5
 set hold_margin           10
+set hold_buffer_percent   20
 set repair_passes         200
 
 # ---------------------------------------------------------------- routing
 set layer_adjustment      0.25
 set route_end_iteration   64
+
+# Design and timing repair on the routed parasitics run in rounds, as at the
+# top, with margins against the detours of the incremental route.
+set route_repair_rounds   3
+set route_slew_margin     10
+set route_cap_margin      10
 
 # Fill of each threshold voltage, since a gap takes the implant of its
 # neighbours
