@@ -32,7 +32,7 @@ ci-flow: tile-place tile-check-floorplan tile-check-floorplan-fails
 # Both levels from their committed sources to GDS, the sign-off command on
 # each, then the scan flush, the reset X check and flat timing on the final
 # netlists. It takes hours and runs outside CI.
-.PHONY: signoff flat-timing
+.PHONY: signoff flat-timing view-agreement
 
 signoff:
 	bash scripts/signoff.sh
@@ -261,9 +261,20 @@ top-tapcell: top-pins
 
 top-pdn: top-tapcell
 	$(STAGE) $(TOP)/5_pdn.stamp --log $(TOP)/logs/5_pdn.log \
-	    --inputs $(TOP)/4_tapcell.odb flow/pdn_top.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/4_tapcell.odb flow/pdn_top.tcl floorplan/tks_top.supply $(TOP_COMMON) \
 	    --outputs $(TOP)/5_pdn.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl
+
+# Every bump feed point lies on an M9 strap of its rail, and a point off its
+# strap is rejected
+.PHONY: top-check-bumps top-check-bumps-fails
+top-check-bumps: top-pdn
+	$(TOP_ENV) $(OPENROAD) flow/check_bumps.tcl
+
+top-check-bumps-fails: top-pdn
+	@if $(TOP_ENV) BUMPS=tests/cases/tks_top_bump_off.bumps $(OPENROAD) flow/check_bumps.tcl > $(TOP)/reports/check_bumps_fails.log 2>&1; then \
+	    echo "check_bumps passed a point off its strap"; exit 1; fi
+	grep "lies on no M9 strap of VDD" $(TOP)/reports/check_bumps_fails.log
 
 top-scan-replace: top-pdn
 	$(STAGE) $(TOP)/6_scan_replace.stamp --log $(TOP)/logs/6_scan_replace.log \
@@ -321,9 +332,9 @@ top-cts: top-place top-tile-latency
 
 top-global-route: top-cts
 	$(STAGE) $(TOP)/11_global_route.stamp --log $(TOP)/logs/11_global_route.log \
-	    --inputs $(TOP)/10_cts.odb flow/global_route_top.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/10_cts.odb flow/global_route.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/11_global_route.odb \
-	    -- $(TOP_ENV) $(OPENROAD) flow/global_route_top.tcl
+	    -- $(TOP_ENV) $(OPENROAD) flow/global_route.tcl
 
 top-route: top-global-route
 	$(STAGE) $(TOP)/12_route.stamp --log $(TOP)/logs/12_route.log \
@@ -380,19 +391,56 @@ top-gds: top-final-outputs
 clean-top:
 	rm -rf $(TOP)
 
+# Bump feed points, the sign-off's power sources and the integration notes'
+# bump table, all from the supply mesh file; the outputs are committed
+.PHONY: supply-bumps
+supply-bumps:
+	python3 scripts/supply_bumps.py --supply floorplan/tks_top.supply --core 1.08 1.08 352.08 116.64 \
+	    --toml signoff/tks_top.toml --rst doc/integration.rst --points floorplan/tks_top.bumps
+
 # Flat timing of both levels at one corner, from the sign-off command's
 # final netlists and extractions
 CORNER      ?= SS
+MODE        ?= func
 TILE_SIGNOFF ?= build/signoff/tks_tile
 TOP_SIGNOFF  ?= build/signoff/tks_top
 
 flat-timing:
 	mkdir -p build/flat_timing
-	env CORNER=$(CORNER) TILE_OUT=$(TILE_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) \
-	    REPORT=build/flat_timing/$(CORNER).rpt \
-	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER).log 2>&1 || \
-	    { tail -n 5 build/flat_timing/$(CORNER).log; exit 1; }
-	head -n 5 build/flat_timing/$(CORNER).rpt
+	env CORNER=$(CORNER) MODE=$(MODE) TILE_OUT=$(TILE_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) \
+	    REPORT=build/flat_timing/$(MODE)_$(CORNER).rpt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/flat_timing/$(MODE)_$(CORNER).log 2>&1 || \
+	    { tail -n 5 build/flat_timing/$(MODE)_$(CORNER).log; exit 1; }
+	head -n 5 build/flat_timing/$(MODE)_$(CORNER).rpt
+
+# Threshold-voltage mix of both final netlists, and a netlist with too few
+# RVT cells that the same check must reject
+.PHONY: vt-mix vt-mix-fails
+VT_MIX := python3 scripts/vt_mix.py --tile-leakage $(TILE)/reports/14_vt.rpt --top-leakage $(TOP)/reports/14_vt.rpt
+
+vt-mix:
+	mkdir -p build/signoff/own
+	$(VT_MIX) --tile $(TILE)/final.v --top $(TOP)/final.v --report build/signoff/own/vt_mix.rpt
+
+vt-mix-fails:
+	mkdir -p build/signoff/own
+	@if $(VT_MIX) --tile tests/cases/vt_mix_low_rvt.v --top $(TOP)/final.v \
+	    --report build/signoff/own/vt_mix_fails.rpt > build/signoff/own/vt_mix_fails.log 2>&1; then \
+	    echo "vt_mix passed a netlist with too few RVT cells"; exit 1; fi
+	grep "vt_mix: FAIL tks_tile: RVT" build/signoff/own/vt_mix_fails.log
+
+# Slack through every tile pin, read through the tile's views and flat; the
+# two must agree within 5 ps near the limit
+VIEW_RUN = env CORNER=$(CORNER) MODE=$(MODE) TILE_OUT=$(TILE_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) TILE_VIEWS=$(TILE_VIEWS)
+
+view-agreement:
+	mkdir -p build/flat_timing
+	$(VIEW_RUN) MODEL=view OUTPUT=build/flat_timing/pins_view_$(MODE)_$(CORNER).tsv \
+	    sta -no_init -no_splash -threads 4 -exit scripts/view_agreement.tcl > build/flat_timing/pins_view_$(MODE)_$(CORNER).log 2>&1
+	$(VIEW_RUN) MODEL=flat OUTPUT=build/flat_timing/pins_flat_$(MODE)_$(CORNER).tsv \
+	    sta -no_init -no_splash -threads 4 -exit scripts/view_agreement.tcl > build/flat_timing/pins_flat_$(MODE)_$(CORNER).log 2>&1
+	python3 scripts/compare_views.py --view build/flat_timing/pins_view_$(MODE)_$(CORNER).tsv \
+	    --flat build/flat_timing/pins_flat_$(MODE)_$(CORNER).tsv --report build/flat_timing/pins_$(MODE)_$(CORNER).rpt
 
 # ---------------------------------------------------------------- scan flush and reset X check
 # Both levels are simulated from their netlists, the top with the tile's own

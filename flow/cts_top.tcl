@@ -64,6 +64,36 @@ proc delay_until {measure pins prefix} {
     return $pins
 }
 
+# A clock buffer at a point, between two nets
+proc branch_buffer {name x y input} {
+    global clock_branch_buffer
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+# Whether a clock net is reached from a port through buffers alone
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [get_lib_cells -quiet -of_objects [get_cells [[$driver getInst] getName]]]
+        if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
 # Clock pins of the flops of one clock
 proc register_clock_pins {clock} {
     set pins {}
@@ -126,29 +156,120 @@ foreach pin $cfg_registers {
     set clock_of([get_full_name [$pin instance]]) cfg_clk
     set clock_pin_of([get_full_name [$pin instance]]) $pin
 }
+# Roots of the register tree, before the tile and feeder branches join core_clk
 set core_roots {}
 foreach iterm [$core_net getITerms] {
     if {[$iterm isInputSignal]} { lappend core_roots [$iterm getName] }
 }
 
+# ---------------------------------------------------------------- feeder branch
+# The tree builder fed the feeder strip's leaf buffers from branch buffers at
+# the north edge, up to 150 um of wire away (run P8), so the port registers
+# in the strip came late and spread. Those leaves are fed instead from a
+# branch of their own along the strip: a root at the middle of the tile row,
+# then one buffer over each half, each quarter and each bank, each level on
+# equal wire. The branch joins core_clk beside the register tree's root, and
+# delay ahead of it brings the strip to the registers' mean arrival.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles [list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+    }
+}
+set tiles    [lsort -integer -index 1 $tiles]
+set strip_y  [expr {([[$block getCoreArea] yMin] + [lindex $tiles 0 3]) / 2}]
+set bank_x   [lmap tile $tiles { expr {([lindex $tile 1] + [lindex $tile 2]) / 2} }]
+
+# The bank of a feeder register, by the names that they take from the nets
+# they drive, or -1
+proc feeder_bank {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^g_bank\[(\d+)\]\.(?:u_feeder|feed_)} $name -> bank]} { return $bank }
+    if {[regexp {^bank(\d+)_} $name -> bank]} { return $bank }
+    return -1
+}
+
+set feeder_leaves [dict create]
+set feeder_registers {}
+foreach inst [$block getInsts] {
+    if {[feeder_bank [$inst getName]] < 0} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[[$leaf getMaster] getName] ni $clock_buffers || ![ungated [[$leaf findITerm A] getNet]]} continue
+    dict set feeder_leaves [$leaf getName] 1
+}
+foreach pin $core_registers {
+    if {[feeder_bank [get_full_name [$pin instance]]] >= 0} { lappend feeder_registers $pin }
+}
+if {![dict size $feeder_leaves]} {
+    error "no leaf buffer of the tree feeds the feeder strip"
+}
+
+set feeder_root [branch_buffer core_clk_feeder_root \
+    [expr {([lindex $bank_x 3] + [lindex $bank_x 4]) / 2}] $strip_y $core_net]
+set bank_nets {}
+foreach half {0 1} {
+    set half_x   [expr {([lindex $bank_x [expr {4 * $half + 1}]] + [lindex $bank_x [expr {4 * $half + 2}]]) / 2}]
+    set half_net [branch_buffer core_clk_feeder_half_$half $half_x $strip_y $feeder_root]
+    foreach quarter {0 1} {
+        set first [expr {4 * $half + 2 * $quarter}]
+        set quarter_x   [expr {([lindex $bank_x $first] + [lindex $bank_x [expr {$first + 1}]]) / 2}]
+        set quarter_net [branch_buffer core_clk_feeder_quarter_[expr {2 * $half + $quarter}] $quarter_x $strip_y $half_net]
+        foreach bank [list $first [expr {$first + 1}]] {
+            lappend bank_nets [branch_buffer core_clk_feeder_bank_$bank [lindex $bank_x $bank] $strip_y $quarter_net]
+        }
+    }
+}
+
+# Leaves move to the bank buffer over them, and tree buffers left without a
+# load are removed.
+set old_nets {}
+dict for {name unused} $feeder_leaves {
+    set leaf  [$block findInst $name]
+    set input [$leaf findITerm A]
+    lappend old_nets [$input getNet]
+    set x     [lindex [$leaf getLocation] 0]
+    set bank  0
+    foreach centre $bank_x {
+        if {abs($x - $centre) < abs($x - [lindex $bank_x $bank])} { set bank [lsearch -exact $bank_x $centre] }
+    }
+    $input disconnect
+    $input connect [lindex $bank_nets $bank]
+}
+set removed 0
+while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] ni $clock_buffers} continue
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    lappend old_nets $upstream
+    incr removed
+}
+global_connect
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- tile branch
 # The tiles' clock pins hang on a branch of their own: a buffer between tiles
 # 3 and 4 drives one buffer over the middle of each half of the tile row, and
-# each of those the four tile pins below it, so that every pin sees the same
-# wire. The tree builder is not used here, since a second run of it in one
-# session fails its buffer characterization (CTS-0065).
-proc branch_buffer {name x y input} {
-    global clock_branch_buffer
-    set block  [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_buffer] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    return $output
-}
+# each of those a buffer beside each of the four tile pins below it. Driven
+# straight from the half buffers, the pins saw 65 to 89 ps of slew (run P8),
+# against the 40 ps at which the tile's views are written. The tree builder
+# is not used here, since a second run of it in one session fails its buffer
+# characterization (CTS-0065).
 
 set tile_sites {}
 foreach name $tile_pins {
@@ -165,7 +286,9 @@ set trunk_net [branch_buffer core_clk_tile_root [expr {([lindex $half_x 0] + [li
 foreach x $half_x side {west east} half [list [lrange $tile_sites 0 3] [lrange $tile_sites 4 7]] {
     set half_net [branch_buffer core_clk_tile_$side $x $branch_y $trunk_net]
     foreach site $half {
-        [$block findITerm [lindex $site 0]] connect $half_net
+        set index [lsearch -exact -index 0 $tile_sites [lindex $site 0]]
+        set pin_net [branch_buffer core_clk_tile_pin_$index [lindex $site 1] $branch_y $half_net]
+        [$block findITerm [lindex $site 0]] connect $pin_net
     }
 }
 global_connect
@@ -212,20 +335,6 @@ for {set round 0} {$round < 2} {incr round} {
 # net. Hung on a leaf net itself, the pin came 75 ps after the flops, at the
 # end of a long wire on an already loaded buffer; a buffer at the pin itself
 # took 130 ps, at the end of the branch's long wire.
-proc ungated {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return 1 }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set cell [get_lib_cells -quiet -of_objects [get_cells [[$driver getInst] getName]]]
-        if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} { return 0 }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 0
-}
 
 set leaf_buffers {}
 foreach pin $core_registers {
@@ -236,7 +345,7 @@ foreach pin $core_registers {
     dict set leaf_buffers [$buffer getName] [[$buffer findITerm A] getNet]
 }
 dict for {name net} $leaf_buffers {
-    if {![ungated $net]} { dict unset leaf_buffers $name }
+    if {![ungated $net] || [string match core_clk_feeder_* [$net getName]]} { dict unset leaf_buffers $name }
 }
 
 set file [open $report a]
@@ -320,6 +429,22 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
 }
 
+# ---------------------------------------------------------------- feeder insertion
+# The feeder branch is brought to the registers' mean arrival last, once the
+# delays ahead of the tile branch, the register tree and cfg_clk are in.
+proc feeder_offset {} {
+    global core_registers feeder_registers
+    expr {[clock_arrival $core_registers SS] - [clock_arrival $feeder_registers SS]}
+}
+set delay_buffer $clock_delay_buffer
+set feeder_head  [list core_clk_feeder_root/A]
+set feeder_before [feeder_offset]
+for {set round 0} {$round < 2} {incr round} {
+    set feeder_head [delay_until feeder_offset $feeder_head core_clk_feeder_delay]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # ---------------------------------------------------------------- clock report
 set file [open $report a]
 foreach corner $corners {
@@ -339,6 +464,13 @@ puts $file [format "%-40s %10d / %d" "crossing registers, core / cfg" [llength $
 puts $file [format "%-40s %10d" "tile branch delay buffers" [llength [get_cells -quiet core_clk_tile_delay_*]]]
 puts $file [format "%-40s %10d" "register root delay buffers" [llength [get_cells -quiet core_clk_root_delay_*]]]
 puts $file [format "%-40s %10d" "cfg_clk root delay buffers" [llength [get_cells -quiet cfg_clk_root_delay_*]]]
+puts $file [format "%-40s %10d" "feeder leaves on the strip's branch" [dict size $feeder_leaves]]
+puts $file [format "%-40s %10d" "tree buffers removed" $removed]
+puts $file [format "%-40s %10.1f ps" "feeder registers before mean, SS" $feeder_before]
+puts $file [format "%-40s %10d" "feeder branch delay buffers" [llength [get_cells -quiet core_clk_feeder_delay_*]]]
+foreach corner $corners {
+    puts $file [format "%-40s %10.1f ps" "feeder registers at $corner" [clock_arrival $feeder_registers $corner]]
+}
 close $file
 
 # ---------------------------------------------------------------- port budgets

@@ -15,16 +15,6 @@ set block  [ord::get_db_block]
 set report $build/reports/15_eco.rpt
 file delete $report
 
-proc report_functional {report title} {
-    global scan_enable
-    set file [open $report a]
-    puts $file "\n$title, scan_en held at 0"
-    close $file
-    set_case_analysis 0 [get_ports $scan_enable]
-    report_corners $report
-    unset_case_analysis [get_ports $scan_enable]
-}
-
 # Pins and place of every net, to find the nets that the repair touches
 proc net_shapes {} {
     set shapes [dict create]
@@ -59,7 +49,14 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
+# The tile's view has one clock-to-output table, from the late analysis, and
+# flat timing read hold at the tiles' outputs up to 12 ps below the view
+# (section 9.4 of the specification). Hold repair therefore takes the tiles'
+# arcs 4% earlier than the SDC's early derate.
+set tiles [get_cells -hierarchical -filter "ref_name == $tile_master"]
+set_timing_derate -early -cell_delay 0.91 $tiles
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_timing_derate -early -cell_delay 0.95 $tiles
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -12,18 +12,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
-# Rails and M5/M6 straps as in the tile serve the strip, the band and the
-# east column. M7 straps cross the tiles and meet their M6 supply pins, and
-# the M8/M9 mesh above carries the supply in from the bumps; its M9 straps
-# are the block's supply pins.
+# Rails and M5 straps as in the tile serve the strip, the band and the east
+# column, with M6 and M7 straps at half the tile's pitch, since the six SRAMs
+# draw four fifths of the block's current there. M7 straps also meet the
+# tiles' M6 supply pins, and the M8/M9 mesh above carries the supply in from
+# the bumps; its M9 straps are the block's supply pins. The mesh and the bumps come from one file,
+# from which scripts/supply_bumps.py also writes the sign-off's feed points.
+set file [open floorplan/tks_top.supply]
+foreach line [split [read $file] "\n"] {
+    regsub {#.*} $line {} line
+    if {[string trim $line] eq ""} continue
+    set supply([lindex $line 0]) [lindex $line 1]
+}
+close $file
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.000
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 43.2 -offset 8.000
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width $supply(m8_width) -spacing $supply(m8_spacing) \
+    -pitch $supply(m8_pitch) -offset $supply(m8_offset)
+add_pdn_stripe -grid top -layer M9 -width $supply(m9_width) -spacing $supply(m9_spacing) \
+    -pitch $supply(m9_pitch) -offset $supply(m9_offset)
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -44,7 +56,7 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 # straps over each macro pick them up and join the core grid's M6.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

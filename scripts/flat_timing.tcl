@@ -2,11 +2,12 @@
 # flat_timing.tcl : timing of both levels together, one corner
 # -----------------------------------------------------------------------------
 
-# Run in sta with CORNER (SS or FF), TILE_OUT and TOP_OUT (the two levels'
-# sign-off folders) and REPORT set. Each tile instance takes the tile's own
+# Run in sta with CORNER (SS or FF), MODE (func or shift), TILE_OUT and
+# TOP_OUT (the two levels' sign-off folders) and REPORT set. Each tile instance takes the tile's own
 # netlist and parasitics, so paths through the tile boundary and the clock
 # tree of both levels are timed as one design.
 set corner   $::env(CORNER)
+set mode     $::env(MODE)
 set tile_out $::env(TILE_OUT)
 set top_out  $::env(TOP_OUT)
 set report   $::env(REPORT)
@@ -45,14 +46,14 @@ foreach tile $tiles {
 
 # ---------------------------------------------------------------- constraints
 set ::clock_tree_built 1
-source constraints/tks_top.func.sdc
+source constraints/tks_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- reports
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set file [open $report w]
-puts $file "corner $corner"
+puts $file "corner $corner, mode $mode"
 puts $file [format "%-28s %10.1f" "setup worst slack ps" $setup]
 puts $file [format "%-28s %10.1f" "setup TNS ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $file [format "%-28s %10.1f" "hold worst slack ps" $hold]
@@ -75,6 +76,6 @@ report_clock_skew -hold >> $report
 
 # ---------------------------------------------------------------- verdict
 if {$setup < 0.0 || $hold < 0.0} {
-    error [format "flat timing at %s fails: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    error [format "flat timing at %s in %s fails: setup %.1f ps, hold %.1f ps" $corner $mode $setup $hold]
 }
-puts [format "flat timing at %s passes: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+puts [format "flat timing at %s in %s passes: setup %.1f ps, hold %.1f ps" $corner $mode $setup $hold]

@@ -31,6 +31,10 @@ make tile top-gds top-final-image || { echo "signoff: the build failed"; exit 1;
 check tks_tile signoff run signoff/tks_tile.toml
 check tks_top  signoff run signoff/tks_top.toml
 
+# ---------------------------------------------------------------- bumps
+check top_check_bumps       make top-check-bumps
+check top_check_bumps_fails make top-check-bumps-fails
+
 # ---------------------------------------------------------------- scan and reset
 final_netlists=(TILE_NETLIST=build/tks_tile/final.v TOP_NETLIST=build/tks_top/final.v)
 check tile_scan_flush       make tile-scan-flush "${final_netlists[@]}"
@@ -40,9 +44,16 @@ check tile_reset_xcheck     make tile-reset-xcheck "${final_netlists[@]}"
 check tile_reset_xcheck_fails make tile-reset-xcheck-fails
 check top_reset_xcheck      make top-reset-xcheck "${final_netlists[@]}"
 
+# ---------------------------------------------------------------- Vt mix
+check vt_mix       make vt-mix
+check vt_mix_fails make vt-mix-fails
+
 # ---------------------------------------------------------------- flat timing
-check flat_timing_SS make flat-timing CORNER=SS
-check flat_timing_FF make flat-timing CORNER=FF
+for mode in func shift; do
+  for corner in SS FF; do
+    check flat_timing_${mode}_$corner make flat-timing MODE=$mode CORNER=$corner
+  done
+done
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -69,3 +69,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_scores_per_cycle"
 min = 56.0
+
+# Outline fixed at RTL freeze: 353.160 x 117.720 um (3:1), from the tile at 58%
+[[goal]]
+figure = "die_area_um2"
+max = 41574.0

@@ -126,6 +126,17 @@ set scan_chains           {core_clk {24 25 26 27 28 29 30} cfg_clk {31}}
 
 # ---------------------------------------------------------------- placement
 set place_density         0.60
+
+# Each bank's feeder, credit and threshold registers stay in the strip under
+# its own tile, where its pins are. Placed freely, bank 4's feeder went over
+# tile 5 and its in_valid wire ran 75 um east and back. Registers take the
+# names of the nets that they drive, so the feeder's beat registers are
+# named after the bank's feed nets and its output registers after the ports.
+set place_regions         {}
+for {set bank 0} {$bank < 8} {incr bank} {
+    lappend place_regions [list "g_bank\[$bank\].u_feeder." "g_bank\[$bank\].feed_" "bank${bank}_"] \
+        [format {g_bank\[%d\].u_tile} $bank]
+}
 set place_dont_use        {*_SL}
 set place_repair_passes   200
 
