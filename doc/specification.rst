@@ -255,15 +255,73 @@ M7, and M7 crosses the tiles. M8 and M9 carry power only.
 6. Power
 ========
 
-The tile's grid has rails on M1 and M2 and straps on M5 and M6. The top adds straps
-on M7 to reach the tiles' pins and a mesh on M8 and M9. The static IR drop limit of
-3% per rail is shared between the levels, because their drops add: 1.0% in the tile
-and 2.0% in the top. Each SRAM is taken as 2 mW.
+The tile's grid has rails on M1 and M2 and straps on M5 and M6, with its supply pins
+on M6. The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add: 1.0% in the tile and 2.0% in the top. The top's analysis loads each
+tile copy with the power of the tile's own routed netlist under the sustained
+workload, at the tile's M6 pins, and each SRAM with its Liberty power plus the 2 mW
+that the limits add to it.
 
-The top's grid carries the current of the eight tiles, which hold most of the cells.
-Its analysis therefore loads each tile with the power of the tile's own routed netlist
-under the sustained workload, applied at the tile's M6 supply pins, and a tile that
-has no power value fails the analysis. The tile's own analysis starts at those pins.
+6.1 Current by region
+---------------------
+
+The power map of run P8 (sustained workload, TT) sets the grid. Four fifths of the
+current is drawn in the east column, most of it by the six SRAMs.
+
+.. table:: Power by region of the top (run P8, 64.6 mW in all)
+
+   ====================  ========  ============  ===============
+   Region                Power     Area          Density
+   ====================  ========  ============  ===============
+   SRAMs (six)           48.3 mW   1,234 um2     39 W/mm2
+   East column logic     3.0 mW    8,554 um2     0.35 W/mm2
+   Tiles (eight)         8.9 mW    23,851 um2    0.37 W/mm2
+   Feeder strip          3.2 mW    2,004 um2     1.6 W/mm2
+   Merge band            1.3 mW    3,220 um2     0.40 W/mm2
+   ====================  ========  ============  ===============
+
+Each SRAM takes 8.05 mW (6.05 mW from its Liberty view at the workload's activity
+and 2 mW from the limits), 11.5 mA at 0.7 V. The level-4 macro is 6.08 by 16.8 um,
+so its current enters through eleven M4 bars of each rail in 102 um2.
+
+6.2 Grid of the top
+-------------------
+
+.. table:: Supply straps of the top
+
+   =====  ======  ========  ========  ==========================================
+   Layer  Width   Spacing   Pitch     Purpose
+   =====  ======  ========  ========  ==========================================
+   M1/M2  0.018   rails     0.54      cell rails
+   M5     0.12    0.072     5.4       core; 1.08 over each SRAM
+   M6     0.288   0.096     2.7       core, carries the SRAMs' current laterally
+   M7     0.544   0.544     5.4       meets the tiles' M6 pins and the M6 straps
+   M8     2.0     1.6       10.8      west to east
+   M9     2.0     1.6       19.28     north to south, the block's supply pins
+   =====  ======  ========  ========  ==========================================
+
+The M9 pitch is chosen so that a VSS and VDD pair stands over each SRAM column:
+the columns' centres are 77.1 um apart, four pitches of 19.28 um, and the first pair
+lies 16.48 um east of the core's west edge. Each bump row serves one rail, with a
+16 um bump on every strap of that rail, and the rows alternate between the rails
+every 19.6 um, so that each strap is fed every 39.2 um along its length. The
+integration notes give the bump positions, which the same file sets as the grid.
+
+The grid was judged on the routed database of run P8, its own grid replaced and its
+power held, with the tiles at their Liberty power only (55.7 mW). The drop sat in the
+lateral path from M7 through M6 into each SRAM's M5 straps, not in M9.
+
+.. table:: Grid trials at the P8 netlist, worst static drop
+
+   =====================================================  ========  ========
+   Grid                                                   VDD       VSS
+   =====================================================  ========  ========
+   P8: M9 pitch 43.2 um, none over the east 38 um         7.99%     8.77%
+   M9 pitch 21.6 um over the whole width, M8 10.8 um      3.99%     4.12%
+   M9 over both SRAM columns, SRAM M5 at 1.08 um          3.94%     3.80%
+   M7 at 5.4 um, M8 and M9 2.0 um wide                    2.00%     2.51%
+   M6 at 2.7 um (the grid above)                          1.34%     1.72%
+   =====================================================  ========  ========
 
 7. Test
 =======
@@ -354,6 +412,34 @@ clock-to-output and 60 ps of wire and buffer), and an output must arrive 150 ps
 before it (60 ps of wire and buffer, a 50 ps input mux and 40 ps of setup). Scan
 ports have half a period.
 
+Every pin also keeps 5 ps of hold of its own. Its inputs may change 5 ps before the
+mean clock arrival of the tile's registers, and its outputs hold until 5 ps after
+it. The top reads the tile through its timing view and repairs hold to that view
+with a 2 ps margin. The view and flat timing are required to agree within 5 ps at
+the tile's pins (section 9.4), so a hold repaired to the view keeps its sign in flat
+timing only with that much more at the pin, and the tile gives it.
+
+9.4 Tile timing views
+---------------------
+
+The top is timed with Liberty views of the routed tile, one corner a session, written
+with input transitions alone (20 ps on data pins, 40 ps on the clock) and no driving
+cell. The view's setup and hold values at the input pins are written again from the
+tile's own timing with the SDC's 5% derates, since the view writer leaves the derates
+out and the top derates only cell delays. In run P8 the writer's value at tile 4's
+``in_valid`` was 447.1 ps against 489.9 ps with the derates, which was most of the
+51 ps by which flat timing read that path worse. The values are computed from an
+input that changes at the clock pin's edge: setup is the period less the worst slack,
+and hold is the worst hold slack negated. Without derates this gives the writer's own
+values to within 0.01 ps at all 168 input pins. The clock-to-output arcs keep the
+writer's tables, which the top's derates scale as flat timing does.
+
+What a view cannot carry is the slew at a pin, since its checks are single values.
+At tile 4's ``in_valid`` a data slew of 60 ps instead of 20 ps moves the setup value
+by 12 ps, and a clock slew of 89 ps instead of 40 ps by -9 ps (run P8). The top
+therefore drives each tile's clock pin from a buffer of its own beside the pin, and
+places each bank's feeder under its tile.
+
 10. RTL freeze
 ==============
 
@@ -362,15 +448,23 @@ routed and signed off in full (run P8), together with the outline of section 9.2
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and is named with that reason in the run that follows it.
 
-The following changes are known to be needed, each with its reason from run P8:
+The changes made after the freeze, each with its reason:
 
-.. table:: RTL changes pending after the freeze
+.. table:: RTL changes after the freeze
 
    ==============================  =============================================  ==================
    Change                          Reason                                         Source
    ==============================  =============================================  ==================
    Tile assertions wait for a      they fire from a random start before the       top gate-level
-   first reset                     first reset reaches the tile                   simulation
-   ``res_ready`` kept off the      the enable misses setup at SS, because the     top setup at SS
-   results' output clock gate      gate's clock is early
+   first reset                     first reset reaches the tile                   simulation, P8
+   The results' output register    ``res_ready`` reached the enable of its        top setup at SS,
+   loads through its own enable    clock gate, whose clock ran 170 ps ahead of    -38.0 ps, P8
+   instead of a clock gate         the port registers' clock
    ==============================  =============================================  ==================
+
+Both leave the function unchanged, and the bench and its mutants were run again on
+the changed RTL. The tile's netlist changed with the first, although the guarded
+code is left out of synthesis: any edit to the RTL, even a register that drives
+nothing, renumbers the cells that synthesis creates and changes the order in which
+ABC maps them, so the mapped netlist differs (8,776 and 8,789 cells for the same
+function).
