@@ -101,7 +101,37 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - The top's IR-drop analysis carries no current for the eight tiles.
      - Each tile's power from its routed netlist under the sustained workload is applied at its supply pins; a tile without a power value fails the run.
-     - not built yet: the top's power grid analysis comes with the routed tile
+     - run P8: the sign-off's power note counts each tile copy with its own run's 1.115 mW, and its IR analysis loads each tile instance with it
+   * - F1
+     - high
+     - The top's M9 straps stop 38 um short of the east edge, where the six SRAMs draw four fifths of the current; the drop reached 8.8% (run P8).
+     - A supply mesh derived from the power map, with M9 pairs over both SRAM columns and M6 and M7 at half pitch, written with its bump rows from one file.
+     - grid trials on the P8 netlist with the sign-off's ``ir`` check (specification, section 6.2); ``top-check-bumps`` and its failing case; the routed P9 top's own ``ir`` run is still open
+   * - F2
+     - medium
+     - The tile's timing views leave out the SDC's derates at their check arcs, 43 ps optimistic at tile 4's ``in_valid`` against flat timing (run P8).
+     - The views' setup and hold values are recomputed with the derates; the ECO repairs hold with the tiles' arcs 4% earlier, since the views hold one clock-to-output table.
+     - ``make view-agreement`` on the P8 top with the P9 tile (SS, func); the routed P9 top is still open
+   * - F3
+     - medium
+     - A feeder flop placed over the next tile, on a clock leaf 150 um from its branch buffer, missed setup and the port register skew (run P8).
+     - Each bank's feeder registers stay in a region under their tile; the strip's leaves hang on a balanced branch of their own along it.
+     - the clock tree report of run P9 (feeder mean 408.2 ps against 412.8 ps at SS); sign-off ``clocks`` of the routed P9 top is still open
+   * - F4
+     - medium
+     - ``res_ready`` went through two hold buffers into a clock gate's enable whose clock ran 170 ps early (run P8).
+     - The results' output register loads through its own enable (specification, section 10).
+     - bench runs ``backpressure`` and ``drains`` on the changed RTL; sign-off ``slack`` of the routed P9 top is still open
+   * - F5
+     - medium
+     - The tile's assertions fired in gate-level runs from a random start before the first reset.
+     - Each assertion waits for a first reset of its own clock.
+     - sign-off ``gatesim`` of the routed P9 top, still open
+   * - F6
+     - medium
+     - The threshold relay's latencies (2 cycles to the bank ports, 3 to the filters) had no check of their own.
+     - Bench assertions on every root write, at every bank port and every tile's filter register, and a port-level check of the filter's update edge.
+     - ``lastfilter`` in every run; the internal checks in runs built with ``INTERNAL_PROBES``, seen to fail on a relay with one more stage
 
 2. Alternatives not taken
 =========================

@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+source flow/feeder_leaves.tcl
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes

@@ -42,8 +42,13 @@ extracted. Empty cells were not measured.
    P8d  tks_top   ECO, routed         -32.3   -0.235  -0.6               0              ``p8_top_route_eco.rst``
    P8f  tks_top   sign-off (FAIL)     -38.0   -0.272  -0.6               0    7,061     ``p8_top_route_eco.rst``
    P8   tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p8_top_route_eco.rst``
+   P9a  tks_tile  sign-off (PASS)     +23.6   0.0     +6.8               0    1,839     ``p9_closure.rst``
+   P9c  tks_top   grid trials on P8                                                     ``p9_closure.rst``
+   P9d  tks_top   clock tree          -170.0          -1.7                    7,010     ``p9_closure.rst``
    ===  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
 The top's overflow figure comes from a trial global route of its placed database.
 From P4 on, clocks are propagated and hold is the worse of the SS and FF corners.
+The P9d setup figure is the functional one at SS on a trial global route of the tree's
+database; the stage's own report, with ``scan_en`` free, reads -417.1 ps.

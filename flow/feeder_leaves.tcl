@@ -1,0 +1,105 @@
+# -----------------------------------------------------------------------------
+# feeder_leaves.tcl : delay ahead of early feeder-strip clock leaves
+# -----------------------------------------------------------------------------
+
+# Sourced by the top's ECO, inside its incremental route. The strip's clock
+# branch brings the feeder registers' mean arrival to that of all registers,
+# but its leaves lost the tree builder's delay buffers, so the leaves of
+# ungated registers came up to 130 ps before those behind the feeder's clock
+# gates (run P9, clock tree). Each leaf whose registers arrive early gets a
+# delay buffer ahead of it, one a round, until it is within half a buffer.
+
+# Mean arrival of the rising edge at clock pins at one corner, in ps
+proc mean_arrival {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set times {}
+        set vertex [lindex [$pin vertices] 0]
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[lindex [$path tag] 1] eq $corner} { lappend times [$path arrival] }
+            }
+            $paths finish
+        }
+        if {![llength $times]} continue
+        set total [expr {$total + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+        incr count
+    }
+    if {!$count} { error "no clock arrives at the pins given" }
+    return [expr {1e12 * $total / $count}]
+}
+
+# Flop clock pins below a leaf, through buffers and clock gates
+proc leaf_registers {leaf} {
+    set pins {}
+    set nets [list [[$leaf findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $master]} {
+                lappend pins [get_pins [$iterm getName]]
+            } elseif {[regexp {^ICG} $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^BUF} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+set block [ord::get_db_block]
+set registers {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {[regexp {^(SDF|DFF)} [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} { lappend registers $pin }
+}
+sta::worst_slack_cmd max
+set target [mean_arrival $registers SS]
+
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match core_clk_feeder_bank_*_net [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend leaves [$iterm getInst] }
+    }
+}
+if {![llength $leaves]} {
+    error "no leaf hangs on the feeder branch"
+}
+
+set leaf_file [open $build/reports/15_feeder_leaves.rpt w]
+puts $leaf_file [format "%-28s %10.1f ps" "register mean arrival, SS" $target]
+set inserted 0
+foreach leaf $leaves {
+    set pins($leaf) [leaf_registers $leaf]
+    set before($leaf) [mean_arrival $pins($leaf) SS]
+}
+for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    foreach leaf $leaves {
+        set early [expr {$target - [mean_arrival $pins($leaf) SS]}]
+        if {$early <= $clock_delay_step / 2.0} continue
+        set input [$leaf findITerm A]
+        lassign [$leaf getLocation] x y
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$input getName]] \
+            -location [list [expr {double($x) / [$block getDbUnitsPerMicron] - 0.5}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name feeder_leaf_delay_$inserted -net_name feeder_leaf_delay_net_$inserted
+        incr inserted
+        incr added
+    }
+    sta::worst_slack_cmd max
+    if {!$added} break
+}
+foreach leaf $leaves {
+    puts $leaf_file [format "%-40s %5d registers %8.1f ps early, then %6.1f" [$leaf getName] [llength $pins($leaf)] \
+        [expr {$target - $before($leaf)}] [expr {$target - [mean_arrival $pins($leaf) SS]}]]
+}
+puts $leaf_file [format "%-28s %10d" "delay buffers" $inserted]
+close $leaf_file

@@ -12,67 +12,71 @@ SRAMs, the results stream and an AXI4-Lite register file.
 
 ## Status
 
-Both levels are routed, streamed to GDS and run through the sign-off command. The
-sorter tile signs off (`SIGNOFF PASS tks_tile`, run P8, which repeats P7). The top
-level does not: `SIGNOFF FAIL tks_top`, with 25 checks passed and the misses below,
-each listed in `signoff/pending`. The block as a whole is therefore not signed off.
-The RTL is frozen (specification, section 10), with the outline that it states.
-The figures below come from the runs named in `runs/runs.rst` and were made at
-commit `46f8e78`. Figures of the top rest on the SRAMs' typical-only Liberty and are
-estimates.
+The block is not signed off. The sorter tile signs off (`SIGNOFF PASS tks_tile`,
+26 checks, run P9a). The top level's last complete sign-off is run P8
+(`SIGNOFF FAIL tks_top`, 25 checks passed). Run P9 rebuilds the top with the fixes
+for every P8 miss; at this commit it has passed its clock tree and is in global
+routing, so none of its routed figures exist yet. Every open item stands in
+`signoff/pending`. The RTL is frozen (specification, section 10), with the two
+changes that section names. Figures come from the runs named in `runs/runs.rst`
+and were made at commit `5ce923e` (P9) or `46f8e78` (P8). Figures of the top rest on
+the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload` |
+| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P9 RTL |
 | Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single` |
 | Bench on RTL | every run passes | 12 of 12 | `signoff --only bench`, both levels |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, top |
-| Mutants caught | 85% and 70% | 96.7% and 100% (top), 100% and 100% (tile) | `signoff --only mutants` |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | run P8 |
-| Tile setup and hold, routed | met at SS and FF | +11.2 ps (SS), +7.6 ps (FF) | run P8 |
-| Tile static IR drop | 1.0% | 0.24% | run P5 |
-| Tile DRC and router markers | none | 0 and 0 | run P8 |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, gatesim, ir, clocks | run P8 |
+| Mutants caught | 85% and 70% | 29 of 30 and 20 of 20 (top) | `signoff --only mutants`, P9 RTL |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks | run P9a |
+| Tile setup and hold, routed | met at SS and FF | +23.6 ps (SS), +6.8 ps (FF) | run P9a |
+| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P9a |
+| Tile DRC and router markers | none | pass, 0 | run P9a |
+| Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.1% SLVT, 32.0% RVT | run P9a, final netlist |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, gatesim, ir, clocks | run P8; P9 in routing |
 | Top setup, routed, func | met at SS | -38.0 ps, 12 endpoints | run P8 |
-| Top hold, routed | met at SS and FF | +6.6 ps (SS), -0.6 ps (FF), 5 endpoints | run P8 |
-| Top setup and hold, flat | met at SS and FF | setup -69.7 ps (SS), hold -2.4 ps (FF) | `make flat-timing`, run P8 |
-| Top static IR drop | 2.0% | 7.99% (VDD), 8.77% (VSS) | run P8 |
+| Top hold, routed | met at SS and FF | +6.6 ps (SS), -0.6 ps (FF) | run P8 |
+| Top setup and hold, flat | met at SS and FF | setup -69.7 ps (SS), hold -2.4 ps (FF) | run P8 |
+| Top static IR drop | 2.0% | 7.99% / 8.77% (P8 grid); 1.34% / 1.72% with the P9 grid on the P8 netlist | P8; trial D of P9c |
+| Port register skew at SS | 45.5 ps | 52.7 ps (P8); 117.4 ps after the P9 clock tree, before the ECO's leaf delays | P8; P9d |
+| core_clk to cfg_clk skew at the crossing registers | stated | 6.2 ps (SS), 12.4 ps (FF), after the tree | run P9d |
 | Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P8 |
-| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | `make tile-scan-flush`, `top-scan-flush` |
-| Reset X check, final netlists | no unknown control output | pass at both levels | `make tile-reset-xcheck`, `top-reset-xcheck` |
-| Tile size | about 22,000 cells planned | 8,754 cells after synthesis | run P5 |
-| Top size, own cells | about 18,000 cells planned | 31,662 cells after synthesis | run P8 |
-| Tile outline at 58% | 37 x 120 um planned | 31.104 x 95.850 um | run P8 |
-| Die outline | 3:1 | 353.160 x 117.720 um (41,574 um2) | run P8 |
-| Vt mix, tile | SLVT at most 35%, RVT at least 30% | 0.6% SLVT, 32.0% RVT | run P8 |
-| Vt mix, top | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 32.2% RVT, final netlist | run P8 |
+| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P8 |
+| Reset X check, final netlists | no unknown control output | pass at both levels | run P8 |
+| Die outline | at most 41,574 um2 | 353.160 x 117.720 um (41,574 um2) | run P8, locked goal |
+| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 32.2% RVT | run P8, final netlist |
 | Top power, sustained workload | | 64.6 mW | run P8 |
 
-Open work, in order of the sign-off misses:
+What P9 changes, with the run record `runs/p9_closure.rst`:
 
-- Setup at SS on the top. The results stream's `res_ready` reaches its output
-  clock gate through two hold buffers, and the gate's clock arrives 170 ps ahead of
-  the register that the port delay is referred to. The heap's level-2 `write_node`
-  misses into `pending_hit` and `pending_pick`. Tile 4's `in_valid` is launched by a
-  feeder flop placed over tile 5, whose clock leaf at the south edge hangs on a
-  branch buffer 150 um away at the north edge.
-- Hold at FF, by 0.6 ps, at the write address of one level-6 SRAM.
-- Static IR drop at the top. The east column lies east of the last M9 strap pair
-  (x = 311.5 and 314.7 um), with no strap or bump over its SRAMs.
-- Gate-level simulation at the top. The tile's RTL assertions, which the top's
-  gate-level runs use for the tile, fire from a random start before the first reset
-  reaches the tile. Guarding them changes the tile's synthesized netlist, so the fix
-  waits for the tile's next rebuild.
-- Port register skew at SS: 52.7 ps against 45.5 ps, at 36 of 1,279 port registers,
-  on feeder-strip leaves at the end of long branch wires from the north.
-- Flat timing across the levels reads tile 4's `in_valid` path at -69.7 ps, where
-  the tile's view gives -18.4 ps, and hold at a merge leaf's input from tile 1 at
-  -2.4 ps at FF.
+- The tile's views carry the SDC's derates at their setup and hold values, which
+  write_timing_model leaves out (43 ps at tile 4's `in_valid` in P8).
+  `make view-agreement` compares the slack through every tile pin, views against
+  flat.
+- The top's supply mesh is derived from the power map, with M9 pairs over both SRAM
+  columns and M6 and M7 at half pitch; the bump rows and the sign-off's feed points
+  come from `floorplan/tks_top.supply` through `make supply-bumps`.
+- Each bank's feeder registers are placed in a region under their tile, the feeder
+  strip has a balanced clock branch of its own, each tile clock pin a buffer of its
+  own, and the ECO adds delay ahead of early strip leaves.
+- The results' output register loads through its own enable, not through a clock
+  gate behind `res_ready`. The tile's assertions wait for a first reset.
 
-Other known weaknesses: the tile's hold margin of 7.6 ps at FF is below the 10 ps
-that flat timing may need, and the top's Vt recovery runs before its ECO, whose
-185 new cells and 47 resized cells the recovery's own report does not count. The
-top's mix above is counted from the final netlist.
+Open, each in `signoff/pending` with its figure: the top's slack, hold, IR drop,
+port skew and gate-level runs, until the routed P9 top is signed off; flat timing and
+the view agreement on the routed P9 top; `make signoff` has never run end to end from
+a clean checkout.
+
+Known weaknesses: the relay's reset value of query 3's run flag is a surviving
+mutant, which the bench cannot reach from the ports (the flag is set for one cycle
+in which no credit is free); the bench's latency checks of the threshold relay look
+inside the design and run only in builds with `INTERNAL_PROBES`, which the sign-off
+command does not set, while its port-level check of the filter's update edge runs in
+every run; synthesis merges the feeders' equal run and abort registers across the
+banks into one; the clock-arrival procedure is repeated in `flow/cts_top.tcl` and
+`flow/feeder_leaves.tcl`; the tile's hold at FF is 6.8 ps, under the 10 ps that its
+flow aims at.
 
 ## Layout of the repository
 
@@ -106,5 +110,5 @@ and the early sign-off of both levels:
 Each stage of the flow is a make target (`make tile-place`, `make top-route`,
 `make top-gds`). A stage reruns only when the content of its inputs changes.
 `make signoff` builds both levels to GDS, runs the sign-off command on each, and
-then the scan flush, the reset X check and flat timing at SS and FF on the final
-netlists. It takes about three hours on four threads a stage and runs outside CI.
+then the bump check, the scan flush, the reset X check, the Vt mix and flat timing
+at SS and FF in both modes on the final netlists. It takes about three hours on four threads a stage and runs outside CI.
