@@ -75,7 +75,8 @@ inside the design and run only in builds with `INTERNAL_PROBES`, which the sign-
 command does not set, while its port-level check of the filter's update edge runs in
 every run; synthesis merges the feeders' equal run and abort registers across the
 banks into one; the clock-arrival procedure is repeated in `flow/cts_top.tcl` and
-`flow/feeder_leaves.tcl`; the tile's hold at FF is 6.8 ps, under the 10 ps that its
+`flow/feeder_leaves.tcl`, and the kit's Liberty list in `scripts/flat_timing.tcl` and
+`scripts/view_agreement.tcl` (the first would rerun the top's clock tree if moved); the tile's hold at FF is 6.8 ps, under the 10 ps that its
 flow aims at.
 
 ## Layout of the repository
