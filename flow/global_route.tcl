@@ -35,7 +35,19 @@ report_functional $report "Global route before repair"
 # Repair rounds on routed parasitics
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    # A later round's design repair can stop at once on a net whose global
+    # route it cannot rebuild (RSZ-0074, the top's second round in run P9);
+    # the stage then keeps the previous round's result and says so.
+    if {$round > 1 && [catch {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin} message]} {
+        global_route -end_incremental
+        set file [open $report a]
+        puts $file "\nRepair round $round stopped in design repair, so round [expr {$round - 1}] stands: $message"
+        close $file
+        puts "round $round: stopped in design repair, round [expr {$round - 1}] stands"
+        break
+    } elseif {$round == 1} {
+        repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    }
     set_case_analysis 0 [get_ports $scan_enable]
     repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
     unset_case_analysis [get_ports $scan_enable]

@@ -116,15 +116,35 @@ buffer; on the clock tree's database this took 52 buffers and left every leaf wi
 P9e: the top's global route
 ===========================
 
-At this commit the top's global route with its repair rounds is running. Before
-repair it read -402.9 ps of functional setup at SS and -20.1 ps of hold at SS with
-both corners loaded. A trial global route of the clock tree's database at SS alone
-read -170.0 ps, at a merge-root gate that drives 36 fF of unbuffered wire into
-``cand_id[12]`` (471 ps of slew), which design repair mends, and -63 ps at the
-results' output register behind ``res_ready``. Hold repair is slower than in P8,
-since every hold buffer is routed again incrementally and the tiles' views now ask
-more hold at their input pins (at ``bank_id[0]``, rising, 74.1 ps against 65.6 ps at
-FF and 106.6 ps against 92.3 ps at SS).
+Before repair the top read -402.9 ps of functional setup at SS and -20.1 ps of hold
+at SS with both corners loaded. A trial global route of the clock tree's database at
+SS alone read -170.0 ps, at a merge-root gate that drives 36 fF of unbuffered wire
+into ``cand_id[12]`` (471 ps of slew), which design repair mends, and -63 ps at the
+results' output register behind ``res_ready``. The first repair round took 65
+minutes, most of it in hold repair, since every hold buffer is routed again
+incrementally and the tiles' views now ask more hold at their input pins (at
+``bank_id[0]``, rising, 74.1 ps against 65.6 ps at FF and 106.6 ps against 92.3 ps at
+SS)::
+
+   round 1: functional setup -19.048207531909153 ps, 0 slew and capacitance misses
+
+.. table:: Top after the first repair round, functional mode (P9e)
+
+   ======  ========  ==========  =======  ==========
+   Corner  Setup     Setup TNS   Hold     Hold TNS
+   ======  ========  ==========  =======  ==========
+   SS      -19.0     -337.9      +1.9     0.0
+   FF      +217.8    0.0         -6.4     -87.1
+   ======  ========  ==========  =======  ==========
+
+The second round's design repair stopped at once, and the stage with it::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_37748_/Y' and net '_17980_' at grid (314925, 40755): found route to 1 pins, expected 2
+
+A later round that stops so in design repair now ends the rounds and keeps the
+previous round's result, and the report says so; the stage was run again. Since the
+tile runs the same script, its stamps from global routing on are out of date, and
+its next build repeats those stages (at a pinned thread count the result is the same).
 
 Not run at this commit: the top's detailed route, ECO, final outputs and sign-off,
 flat timing and the view agreement on the routed P9 top, the scan flush and the
