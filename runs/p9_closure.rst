@@ -146,6 +146,22 @@ previous round's result, and the report says so; the stage was run again. Since 
 tile runs the same script, its stamps from global routing on are out of date, and
 its next build repeats those stages (at a pinned thread count the result is the same).
 
+The second attempt did not repeat the first. Its first round's hold repair found
+527 endpoints, ran for 70 minutes, inserted one buffer, and the incremental route
+that closes the round then ended in congestion::
+
+   [INFO RSZ-0046] Found 527 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The two attempts ran the same round on the same database; they differ in what ran
+beside them on the machine, so the stage does not repeat exactly at four threads,
+and the cause of the congestion was not read. Hold repair at global route is the
+stage's cost and risk here: the next attempt repairs setup and design at global
+route, leaves hold to the ECO on the routed database, and reads the congestion map
+of the failed route first.
+
 Not run at this commit: the top's detailed route, ECO, final outputs and sign-off,
 flat timing and the view agreement on the routed P9 top, the scan flush and the
 reset X check on the new netlists, and ``make signoff`` as one command from a clean

@@ -45,6 +45,8 @@ extracted. Empty cells were not measured.
    P9a  tks_tile  sign-off (PASS)     +23.6   0.0     +6.8               0    1,839     ``p9_closure.rst``
    P9c  tks_top   grid trials on P8                                                     ``p9_closure.rst``
    P9d  tks_top   clock tree          -170.0          -1.7                    7,010     ``p9_closure.rst``
+   P9e  tks_top   global route, 1st   -19.0   -0.338  -6.4     RSZ-0074                 ``p9_closure.rst``
+   P9f  tks_top   global route, 2nd                            GRT-0116                 ``p9_closure.rst``
    ===  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

@@ -15,8 +15,10 @@ SRAMs, the results stream and an AXI4-Lite register file.
 The block is not signed off. The sorter tile signs off (`SIGNOFF PASS tks_tile`,
 26 checks, run P9a). The top level's last complete sign-off is run P8
 (`SIGNOFF FAIL tks_top`, 25 checks passed). Run P9 rebuilds the top with the fixes
-for every P8 miss; at this commit it has passed its clock tree and is in global
-routing, so none of its routed figures exist yet. Every open item stands in
+for every P8 miss. It passed its clock tree, but its global route did not complete:
+the first attempt's second repair round stopped on RSZ-0074 after round 1 had reached
+-19.0 ps of setup at SS and -6.4 ps of hold at FF, and the second attempt's
+incremental route ended in congestion (GRT-0116). None of its routed figures exist. Every open item stands in
 `signoff/pending`. The RTL is frozen (specification, section 10), with the two
 changes that section names. Figures come from the runs named in `runs/runs.rst`
 and were made at commit `5ce923e` (P9) or `46f8e78` (P8). Figures of the top rest on
@@ -34,7 +36,7 @@ the SRAMs' typical-only Liberty and are estimates.
 | Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P9a |
 | Tile DRC and router markers | none | pass, 0 | run P9a |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.1% SLVT, 32.0% RVT | run P9a, final netlist |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, gatesim, ir, clocks | run P8; P9 in routing |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, gatesim, ir, clocks | run P8; P9 not routed |
 | Top setup, routed, func | met at SS | -38.0 ps, 12 endpoints | run P8 |
 | Top hold, routed | met at SS and FF | +6.6 ps (SS), -0.6 ps (FF) | run P8 |
 | Top setup and hold, flat | met at SS and FF | setup -69.7 ps (SS), hold -2.4 ps (FF) | run P8 |
@@ -63,8 +65,9 @@ What P9 changes, with the run record `runs/p9_closure.rst`:
 - The results' output register loads through its own enable, not through a clock
   gate behind `res_ready`. The tile's assertions wait for a first reset.
 
-Open, each in `signoff/pending` with its figure: the top's slack, hold, IR drop,
-port skew and gate-level runs, until the routed P9 top is signed off; flat timing and
+Open, each in `signoff/pending` with its figure: the top's global route with hold
+repair (GRT-0116 in P9; hold is to move to the ECO), and then the top's slack, hold,
+IR drop, port skew and gate-level runs until a routed P9 top is signed off; flat timing and
 the view agreement on the routed P9 top; `make signoff` has never run end to end from
 a clean checkout.
 
