@@ -326,7 +326,7 @@ top-tile-latency:
 
 top-cts: top-place top-tile-latency
 	$(STAGE) $(TOP)/10_cts.stamp --log $(TOP)/logs/10_cts.log \
-	    --inputs $(TOP)/9_place.odb $(TOP)/tile_latency.tcl flow/cts_top.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/9_place.odb $(TOP)/tile_latency.tcl flow/cts_top.tcl flow/feeder_leaves.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/10_cts.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/cts_top.tcl
 
@@ -415,10 +415,25 @@ flat-timing:
 
 # Threshold-voltage mix of both final netlists, and a netlist with too few
 # RVT cells that the same check must reject
-.PHONY: vt-mix vt-mix-fails
-VT_MIX := python3 scripts/vt_mix.py --tile-leakage $(TILE)/reports/14_vt.rpt --top-leakage $(TOP)/reports/14_vt.rpt
+.PHONY: vt-mix vt-mix-fails vt-recovery-report
+# Slack of the named paths and leakage before and after the recovery
+RECOVERY := build/signoff/own/recovery
+VT_MIX := python3 scripts/vt_mix.py \
+          --tile-before $(RECOVERY)/tks_tile_13_final.txt --tile-after $(RECOVERY)/tks_tile_final.txt \
+          --top-before $(RECOVERY)/tks_top_13_final.txt --top-after $(RECOVERY)/tks_top_final.txt
 
-vt-mix:
+vt-recovery-report:
+	mkdir -p $(RECOVERY)
+	for level in tks_tile tks_top; do \
+	    for stage in 13_final final; do \
+	        env LEVEL=$$level TILE_VIEWS=$(TILE_VIEWS) STAGE=$$stage SPEF=build/$$level/$$stage.spef \
+	            OUT=$(RECOVERY)/$${level}_$$stage.txt \
+	            openroad -no_init -no_splash -threads 4 -exit scripts/recovery_report.tcl \
+	            > $(RECOVERY)/$${level}_$$stage.log 2>&1 || { tail -n 20 $(RECOVERY)/$${level}_$$stage.log; exit 1; }; \
+	    done; \
+	done
+
+vt-mix: vt-recovery-report
 	mkdir -p build/signoff/own
 	$(VT_MIX) --tile $(TILE)/final.v --top $(TOP)/final.v --report build/signoff/own/vt_mix.rpt
 
@@ -492,3 +507,6 @@ tile-reset-xcheck-fails:
 	@if $(TILE_XCHECK) --rtl $(TILE_NEGATIVE)/tks_tile.f --work $(TILE_NEGATIVE)/reset_xcheck > $(TILE_NEGATIVE)/reset_xcheck.log 2>&1; then \
 	    echo "reset_xcheck passed an out_valid without reset"; exit 1; fi
 	grep "^FAIL  out_valid .* unknown" $(TILE_NEGATIVE)/reset_xcheck.log
+
+# ---------------------------------------------------------------- hand-off
+-include flow/handoff.mk

@@ -445,6 +445,12 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
 }
 
+# Then each early leaf of the strip gets delay of its own (feeder_leaves.tcl)
+source flow/feeder_leaves.tcl
+set feeder_leaf_buffers [balance_feeder_leaves $build/reports/10_feeder_leaves.rpt 1]
+detailed_placement
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- clock report
 set file [open $report a]
 foreach corner $corners {
@@ -468,6 +474,7 @@ puts $file [format "%-40s %10d" "feeder leaves on the strip's branch" [dict size
 puts $file [format "%-40s %10d" "tree buffers removed" $removed]
 puts $file [format "%-40s %10.1f ps" "feeder registers before mean, SS" $feeder_before]
 puts $file [format "%-40s %10d" "feeder branch delay buffers" [llength [get_cells -quiet core_clk_feeder_delay_*]]]
+puts $file [format "%-40s %10d" "feeder leaf delay buffers" $feeder_leaf_buffers]
 foreach corner $corners {
     puts $file [format "%-40s %10.1f ps" "feeder registers at $corner" [clock_arrival $feeder_registers $corner]]
 }

@@ -37,15 +37,18 @@ utl::redirectFileEnd
 
 # ---------------------------------------------------------------- repair
 # Only cells that the repair adds or resizes may move: every other cell is
-# locked through legalization and placed again after it.
+# locked through legalization and placed again after it. The repairs time
+# the extracted parasitics, outside an incremental route, and the design is
+# routed globally again once they are legal: inside an incremental route each
+# new buffer was routed on its own, 45 minutes for 184 hold buffers in run P8.
 set shapes_before [net_shapes]
 remove_fillers
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 source flow/feeder_leaves.tcl
+balance_feeder_leaves $build/reports/15_feeder_leaves.rpt
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
@@ -81,21 +84,22 @@ dict for {name pins} $shapes_after {
         incr changed
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/15_eco_congestion.rpt
-
-# ---------------------------------------------------------------- route
-# Routed again only on the changed nets, the router stopped on pins of
-# untouched cells that had no access point left (DRT-1231), one pin an
-# attempt and three minutes each. Every signal wire is therefore destroyed
-# and the whole design routed again on its global routes.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supplies
+# The router keeps a net that has wires as it is, so every signal wire is
+# destroyed first and the whole design is routed globally and in detail again.
+# Routed again only on the changed nets, the detailed router had stopped on
+# pins of untouched cells that had no access point left (DRT-1231).
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
 }
+set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
+global_route -congestion_iterations 30 -verbose -congestion_report_file $build/reports/15_eco_congestion.rpt
+
+# ---------------------------------------------------------------- route
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
 detailed_route \
     -droute_end_iter $route_end_iteration \
     -output_drc $build/reports/15_eco_drc.rpt \

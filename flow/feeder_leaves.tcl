@@ -2,12 +2,15 @@
 # feeder_leaves.tcl : delay ahead of early feeder-strip clock leaves
 # -----------------------------------------------------------------------------
 
-# Sourced by the top's ECO, inside its incremental route. The strip's clock
-# branch brings the feeder registers' mean arrival to that of all registers,
-# but its leaves lost the tree builder's delay buffers, so the leaves of
-# ungated registers came up to 130 ps before those behind the feeder's clock
-# gates (run P9, clock tree). Each leaf whose registers arrive early gets a
-# delay buffer ahead of it, one a round, until it is within half a buffer.
+# The strip's clock branch brings the feeder registers' mean arrival to that
+# of all registers, but its leaves lost the tree builder's delay buffers, so
+# the leaves of ungated registers came up to 130 ps before those behind the
+# feeder's clock gates (run P9, clock tree). Each leaf whose registers arrive
+# early gets a delay buffer ahead of it, one a round, until it is within half
+# a buffer. The clock tree stage runs it once the strip's branch is balanced,
+# so that global route repairs hold on balanced leaves (run P9 left 527 hold
+# misses there, most of them at the strip's registers), and the ECO runs it
+# again inside its incremental route on the routed parasitics.
 
 # Mean arrival of the rising edge at clock pins at one corner, in ps
 proc mean_arrival {pins corner} {
@@ -55,51 +58,61 @@ proc leaf_registers {leaf} {
     return $pins
 }
 
-set block [ord::get_db_block]
-set registers {}
-foreach pin [all_registers -clock_pins -clock core_clk] {
-    if {[regexp {^(SDF|DFF)} [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} { lappend registers $pin }
-}
-sta::worst_slack_cmd max
-set target [mean_arrival $registers SS]
-
-set leaves {}
-foreach net [$block getNets] {
-    if {![string match core_clk_feeder_bank_*_net [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend leaves [$iterm getInst] }
-    }
-}
-if {![llength $leaves]} {
-    error "no leaf hangs on the feeder branch"
-}
-
-set leaf_file [open $build/reports/15_feeder_leaves.rpt w]
-puts $leaf_file [format "%-28s %10.1f ps" "register mean arrival, SS" $target]
-set inserted 0
-foreach leaf $leaves {
-    set pins($leaf) [leaf_registers $leaf]
-    set before($leaf) [mean_arrival $pins($leaf) SS]
-}
-for {set round 0} {$round < 12} {incr round} {
-    set added 0
-    foreach leaf $leaves {
-        set early [expr {$target - [mean_arrival $pins($leaf) SS]}]
-        if {$early <= $clock_delay_step / 2.0} continue
-        set input [$leaf findITerm A]
-        lassign [$leaf getLocation] x y
-        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$input getName]] \
-            -location [list [expr {double($x) / [$block getDbUnitsPerMicron] - 0.5}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-            -buffer_name feeder_leaf_delay_$inserted -net_name feeder_leaf_delay_net_$inserted
-        incr inserted
-        incr added
+# Delay buffers ahead of the early leaves, with a report of each leaf. With
+# placement parasitics (the clock tree stage) they are estimated again after
+# each round; inside an incremental route the router updates them.
+proc balance_feeder_leaves {report_file {placement 0}} {
+    global clock_delay_step clock_delay_buffer
+    set block [ord::get_db_block]
+    set registers {}
+    foreach pin [all_registers -clock_pins -clock core_clk] {
+        if {[regexp {^(SDF|DFF)} [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} { lappend registers $pin }
     }
     sta::worst_slack_cmd max
-    if {!$added} break
+    set target [mean_arrival $registers SS]
+
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![string match core_clk_feeder_bank_*_net [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend leaves [$iterm getInst] }
+        }
+    }
+    if {![llength $leaves]} {
+        error "no leaf hangs on the feeder branch"
+    }
+
+    set leaf_file [open $report_file w]
+    puts $leaf_file [format "%-28s %10.1f ps" "register mean arrival, SS" $target]
+    set inserted 0
+    set first [llength [get_cells -quiet feeder_leaf_delay_*]]
+    foreach leaf $leaves {
+        set leaf_pins($leaf) [leaf_registers $leaf]
+        set leaf_before($leaf) [mean_arrival $leaf_pins($leaf) SS]
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        set added 0
+        foreach leaf $leaves {
+            set early [expr {$target - [mean_arrival $leaf_pins($leaf) SS]}]
+            if {$early <= $clock_delay_step / 2.0} continue
+            set input [$leaf findITerm A]
+            lassign [$leaf getLocation] x y
+            insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$input getName]] \
+                -location [list [expr {double($x) / [$block getDbUnitsPerMicron] - 0.5}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+                -buffer_name feeder_leaf_delay_[expr {$first + $inserted}] \
+                -net_name feeder_leaf_delay_net_[expr {$first + $inserted}]
+            incr inserted
+            incr added
+        }
+        if {$placement} { estimate_parasitics -placement }
+        sta::worst_slack_cmd max
+        if {!$added} break
+    }
+    foreach leaf $leaves {
+        puts $leaf_file [format "%-40s %5d registers %8.1f ps early, then %6.1f" [$leaf getName] [llength $leaf_pins($leaf)] \
+            [expr {$target - $leaf_before($leaf)}] [expr {$target - [mean_arrival $leaf_pins($leaf) SS]}]]
+    }
+    puts $leaf_file [format "%-28s %10d" "delay buffers" $inserted]
+    close $leaf_file
+    return $inserted
 }
-foreach leaf $leaves {
-    puts $leaf_file [format "%-40s %5d registers %8.1f ps early, then %6.1f" [$leaf getName] [llength $pins($leaf)] \
-        [expr {$target - $before($leaf)}] [expr {$target - [mean_arrival $pins($leaf) SS]}]]
-}
-puts $leaf_file [format "%-28s %10d" "delay buffers" $inserted]
-close $leaf_file

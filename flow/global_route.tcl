@@ -8,12 +8,12 @@
 # - setup repair holds scan_en at 0, as the clock tree stage does: left free,
 #   the enable's 9,000 loads fail setup at the functional period and take
 #   over the repair;
-# - design repair runs again after the timing repair and after the incremental
-#   route, since the nets that the repair and legalization moved came back
-#   from the router with detours (merge root to cand_score: 41 fF against
+# - design repair runs again after the timing repair and after the route of
+#   each round, since the nets that the repair and legalization moved came
+#   back from the router with detours (merge root to cand_score: 41 fF against
 #   23 fF, 523 ps of slew);
-# - repair rounds repeat, at most $route_repair_rounds, while the incremental
-#   route leaves slew or capacitance misses or setup below the margin.
+# - repair rounds repeat, at most $route_repair_rounds, while the new route
+#   leaves slew or capacitance misses or setup below the margin.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -33,21 +33,13 @@ estimate_parasitics -global_routing
 report_functional $report "Global route before repair"
 
 # Repair rounds on routed parasitics
+# The repairs run outside an incremental route and the whole design is routed
+# again after legalization. Inside one, every hold buffer was routed again
+# on its own, which took 70 minutes at the top in run P9 and ended there in
+# congestion (GRT-0116); a later round's design repair also stopped on a net
+# whose partial route it could not rebuild (RSZ-0074).
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-    global_route -start_incremental
-    # A later round's design repair can stop at once on a net whose global
-    # route it cannot rebuild (RSZ-0074, the top's second round in run P9);
-    # the stage then keeps the previous round's result and says so.
-    if {$round > 1 && [catch {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin} message]} {
-        global_route -end_incremental
-        set file [open $report a]
-        puts $file "\nRepair round $round stopped in design repair, so round [expr {$round - 1}] stands: $message"
-        close $file
-        puts "round $round: stopped in design repair, round [expr {$round - 1}] stands"
-        break
-    } elseif {$round == 1} {
-        repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    }
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     set_case_analysis 0 [get_ports $scan_enable]
     repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
     unset_case_analysis [get_ports $scan_enable]
@@ -55,7 +47,8 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair_$round.rpt
+    global_route -congestion_iterations 30 -verbose \
+        -congestion_report_file $build/reports/11_congestion_repair_$round.rpt
     estimate_parasitics -global_routing
     report_functional $report "After repair round $round"
 

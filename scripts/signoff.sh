@@ -28,8 +28,9 @@ check() {
 make tile top-gds top-final-image || { echo "signoff: the build failed"; exit 1; }
 
 # ---------------------------------------------------------------- sign-off command
-check tks_tile signoff run signoff/tks_tile.toml
-check tks_top  signoff run signoff/tks_top.toml
+# Eight cores each, and the figures of both runs go to runs/signoff.csv
+check tks_tile signoff run signoff/tks_tile.toml -j 8 --record
+check tks_top  signoff run signoff/tks_top.toml -j 8 --record
 
 # ---------------------------------------------------------------- bumps
 check top_check_bumps       make top-check-bumps

@@ -4,8 +4,11 @@
 # -----------------------------------------------------------------------------
 """Counts the standard cells of each level's final netlist by threshold
 voltage (taps, fill and decap are left out), and of the whole block, with
-eight tile copies and the top's own cells. Fails when SLVT is over 35% or RVT
-under 30% at either level, or when a netlist holds no cell."""
+eight tile copies and the top's own cells, with leakage at SS and TT and the
+slack of the paths that lose most to RVT, before and after the recovery.
+Fails when SLVT is over 35% or RVT under 30% at either level, when one of
+those paths has negative slack after the recovery, or when a netlist holds
+no cell."""
 
 import argparse
 import re
@@ -27,21 +30,22 @@ def count(path):
     return counts
 
 
-def leakage(path):
-    """SS and FF leakage before and after recovery, from the recovery's report."""
-    found = {}
-    text = open(path).read()
-    block = text.split("Leakage in uW", 1)
-    if len(block) != 2:
-        sys.exit(f"vt_mix: no leakage table in {path}")
-    for line in block[1].splitlines()[2:]:
+def recovery(path):
+    """Slack of the named path groups and leakage, from recovery_report.tcl."""
+    slacks, leakage = {}, {}
+    for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if len(fields) != 3:
-            break
-        found[fields[0]] = (float(fields[1]), float(fields[2]))
-    if "SS" not in found:
-        sys.exit(f"vt_mix: no SS leakage in {path}")
-    return found
+        if fields[:1] in (["design"], ["stage"]):
+            continue
+        if len(fields) == 5 and fields[0] == "slack":
+            slacks[(fields[1], fields[2], fields[3])] = float(fields[4])
+        elif len(fields) == 4 and fields[0] == "leakage" and fields[3] == "uW":
+            leakage[fields[1]] = float(fields[2])
+        else:
+            sys.exit(f"vt_mix: line {number} of {path} not understood: {line.rstrip()}")
+    if set(leakage) != {"SS", "TT"} or not slacks:
+        sys.exit(f"vt_mix: {path} lacks SS and TT leakage or path slacks")
+    return slacks, leakage
 
 
 def shares(counts):
@@ -53,8 +57,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="the tile's final netlist")
     parser.add_argument("--top", required=True, help="the top's final netlist")
-    parser.add_argument("--tile-leakage", required=True)
-    parser.add_argument("--top-leakage", required=True)
+    for level in ("tile", "top"):
+        for side in ("before", "after"):
+            parser.add_argument(f"--{level}-{side}", required=True,
+                                help=f"recovery_report.tcl's output for the {level}, {side} recovery")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -73,20 +79,33 @@ def main():
                     failures.append(f"{name}: {vt}VT {share[vt]:.1f} % ({kind} {limit:.0f} %)")
 
     lines.append("")
-    lines.append(f"{'leakage, uW':<28} {'before':>10} {'after':>10}")
-    for name, path in (("tks_tile", args.tile_leakage), ("tks_top", args.top_leakage)):
-        for corner, (before, after) in sorted(leakage(path).items()):
-            lines.append(f"{name + ' ' + corner:<28} {before:10.2f} {after:10.2f}")
+    for name, before_path, after_path in (("tks_tile", args.tile_before, args.tile_after),
+                                          ("tks_top", args.top_before, args.top_after)):
+        slacks_before, leakage_before = recovery(before_path)
+        slacks_after, leakage_after = recovery(after_path)
+        if set(slacks_before) != set(slacks_after):
+            sys.exit(f"vt_mix: {name}'s path groups differ before and after recovery")
+        lines.append("")
+        lines.append(f"{name + ', leakage in uW':<40} {'before':>10} {'after':>10}")
+        for corner in ("SS", "TT"):
+            lines.append(f"{corner:<40} {leakage_before[corner]:10.2f} {leakage_after[corner]:10.2f}")
+        lines.append("")
+        lines.append(f"{name + ', worst slack in ps':<40} {'before':>10} {'after':>10}")
+        for key in sorted(slacks_before):
+            lines.append(f"{' '.join(key):<40} {slacks_before[key]:10.1f} {slacks_after[key]:10.1f}")
+            if slacks_after[key] < 0.0:
+                failures.append(f"{name}: {' '.join(key)} slack {slacks_after[key]:.1f} ps after recovery")
     lines.append("")
     lines.append("Counted: standard cells of the final netlists, without taps, fill and decap. "
-                 "Leakage is the recovery stage's, before the top's timing ECO.")
+                 "Before is the routed database ahead of the Vt recovery, after is the final one "
+                 "(at the top, after its timing ECO). Setup in functional mode, hold with scan_en at 0.")
     text = "\n".join(lines) + "\n"
     open(args.report, "w").write(text)
     print(text, end="")
     if failures:
         print("vt_mix: FAIL " + "; ".join(failures))
         sys.exit(1)
-    print("vt_mix: PASS, SLVT at most 35 % and RVT at least 30 % at both levels")
+    print("vt_mix: PASS, SLVT at most 35 % and RVT at least 30 % at both levels, named paths met")
 
 
 if __name__ == "__main__":
