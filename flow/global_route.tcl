@@ -21,6 +21,12 @@ read_stage 10_cts $corners
 source $platform/setRC.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 
+# Hold repair in each round, unless the level's settings leave it to a later
+# stage
+if {![info exists route_hold_repair]} {
+    set route_hold_repair 1
+}
+
 set report $build/reports/11_global_route.rpt
 file delete $report
 
@@ -34,17 +40,20 @@ report_functional $report "Global route before repair"
 
 # Repair rounds on routed parasitics
 # The repairs run outside an incremental route and the whole design is routed
-# again after legalization. Inside one, every hold buffer was routed again
-# on its own, which took 70 minutes at the top in run P9 and ended there in
-# congestion (GRT-0116); a later round's design repair also stopped on a net
-# whose partial route it could not rebuild (RSZ-0074).
+# again after legalization. Inside one, a later round's design repair stopped
+# at the top on a net whose partial route it could not rebuild (RSZ-0074, run
+# P9). Each repair still updates the routes and pin access of the cells that
+# it touches (70 minutes for some 375 hold buffers at the top in run P9), so
+# the top leaves hold to its ECO on the extracted database.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     set_case_analysis 0 [get_ports $scan_enable]
     repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
     unset_case_analysis [get_ports $scan_enable]
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    if {$route_hold_repair} {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    }
     detailed_placement
     check_placement -verbose
     global_route -congestion_iterations 30 -verbose \

@@ -175,6 +175,13 @@ set route_slew_margin     10
 set route_cap_margin      10
 set route_end_iteration   64
 
+# Hold is repaired by the ECO on the extracted database. At global route each
+# hold buffer updates the routes and pin access around it: the top's first
+# round took 70 minutes in run P9, and run P10a, outside an incremental
+# route, was still in that update after 7 minutes of hold repair. The clock
+# tree stage repairs hold on placement parasitics before.
+set route_hold_repair     0
+
 # Fill of each threshold voltage, since a gap takes the implant of its
 # neighbours
 set fill_cells            {}
