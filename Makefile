@@ -509,4 +509,4 @@ tile-reset-xcheck-fails:
 	grep "^FAIL  out_valid .* unknown" $(TILE_NEGATIVE)/reset_xcheck.log
 
 # ---------------------------------------------------------------- hand-off
--include flow/handoff.mk
+include flow/handoff.mk

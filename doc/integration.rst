@@ -6,72 +6,232 @@
 Epernay-TKS integration
 =======================
 
-The die carries 16 copies of Epernay-TKS, one for each group of eight DRAM banks. This
-document gives what the die around one block must provide. The ports and protocols
-are in the interface document.
+Epernay-TKS is the top-k selection block of the near-memory vector-search die, which
+carries 16 copies of it, one for each group of eight DRAM banks. Each copy is a hard
+block of 353.160 x 117.720 um. Its signal pins are on M5. The bank ports and the
+results stream lie along the south edge, and AXI4-Lite, the clocks, the resets and
+scan along the north edge. Its signals are routed on M1 to M7, and M8 and M9 carry its
+supply mesh, whose M9 straps take the supply bumps. The ports and protocols are given
+in the interface document.
+
+The block is not signed off yet (section 8). Each figure below names the run that
+made it, and figures of the top level rest on a typical-only view of its SRAMs
+(section 6), so they are estimates.
 
 1. Clocks
 =========
 
-Both clocks enter on the north edge. cfg_clk is core_clk divided by two in the die's
-clock generator, and its rising edges must be aligned with every second rising edge
-of core_clk at the block's pins within 10 ps. The block's constraints add these 10 ps
-to the uncertainty between the two clocks, and they time every path between the
-clocks as a single core_clk cycle, so no other relation between the clocks is needed.
+1.1 Periods and drivers
+-----------------------
 
-.. table:: Clock requirements at the pins
+Both clocks enter on the north edge, core_clk at its middle and cfg_clk above the east
+column. Their periods in each mode are listed below. The constraints give both clocks
+a duty cycle of 50% and a first rising edge at time zero.
 
-   ==========  ==========  ===========  ==========================================
-   Clock       Period      Shift mode   Requirement
-   ==========  ==========  ===========  ==========================================
-   core_clk    0.909 ns    10 ns        transition at most 40 ps
-   cfg_clk     1.818 ns    10 ns        rising edges within 10 ps of core_clk's
-   ==========  ==========  ===========  ==========================================
+.. table:: Clocks at the pins
 
-2. Bank fabric
-==============
+   ==========  ==========  ===========  ============================================
+   Clock       func        shift        Source
+   ==========  ==========  ===========  ============================================
+   core_clk    0.909 ns    10 ns        clock generator of the die
+   cfg_clk     1.818 ns    10 ns        core_clk divided by two in the clock
+                                        generator of the die
+   ==========  ==========  ===========  ============================================
 
-The bank fabric abuts the south edge. Bank N connects to the pins of bank N, which
-lie within the span of tile N, in the order of the pin-order file. The fabric's
-registers must meet the port budgets of 360 ps for the scores, the credits and the
-thresholds, with a driver no weaker than BUFx4 and a load of at most 5 fF.
+The constraints set no transition of their own on the clock ports. They drive them,
+like the other inputs, from a BUFx4_ASAP7_75t_R, so the driver of the die at each
+clock pin must be at least that strong. With that driver, the sign-off of run P8 on
+its routed database before the ECO read a transition of 56 ps at the core_clk pin
+(11.7 fF of load) and 14 ps at the cfg_clk pin (0.9 fF) at SS.
 
-The fabric must hold these rules of the interface document:
+1.2 Relation between the clocks
+-------------------------------
 
-- send a beat only with a credit, and count the 14 credits of section 3.2 after
-  each core reset, clearing its count while ``core_rst_n`` is low;
-- send a beat for every row of a query, in order, never omitting one;
-- replace a score by 0xFFFF only when it is strictly above the last threshold
-  received for its query;
-- send beats of a tag only while its Q_STATUS reads RUNNING.
+In functional mode the rising edges of cfg_clk must be aligned with every second
+rising edge of core_clk at the pins within 10 ps. In shift mode, where both clocks run
+at 100 MHz, they must be aligned with every rising edge of core_clk within the same
+10 ps. The constraints add these 10 ps to the uncertainty between the two clocks, as
+the table below gives, and in functional mode they time each path between the clocks
+within one core_clk cycle. No other relation between the clocks is needed, and no path
+between them passes a synchronizer.
 
-3. Host
-=======
+.. table:: Clock uncertainty in the constraints
 
-The results stream runs on core_clk with budgets of 450 ps in and out. AXI4-Lite runs
-on cfg_clk with budgets of 900 ps. The host must hold ``core_rst_n`` low for at least
-8 core_clk cycles and ``cfg_rst_n`` for at least 4 cfg_clk cycles, and write Q_K
-before Q_CMD.START.
+   ==============================================  ========  ========
+   Paths                                           Setup     Hold
+   ==============================================  ========  ========
+   within core_clk, and within cfg_clk             30 ps     8 ps
+   from core_clk to cfg_clk, and back              40 ps     18 ps
+   ==============================================  ========  ========
+
+All cell and net delays are derated by 5% early and late, and the delays of the SRAMs
+by 10% (section 6).
+
+1.3 Insertion delay
+-------------------
+
+The port budgets of section 3 count from the mean arrival of each clock at the
+registers of the block, not from its pin. The clock tree of the die must therefore
+clock the registers of the bank fabric and of the host together with those of the
+block, which the clock reaches at its arrival at the pin plus the insertion delay
+below. The figures come from the clock tree of run P9d on placement parasitics, and
+are estimates until a routed top is signed off.
+
+.. table:: Insertion delay from the pins (run P9d)
+
+   ======================================================  ==========  ==========
+   Item                                                    SS          FF
+   ======================================================  ==========  ==========
+   core_clk, mean at its registers                         412.8 ps    237.8 ps
+   cfg_clk, mean at its registers                          403.1 ps    225.6 ps
+   core_clk less cfg_clk at the registers that cross       6.2 ps      12.4 ps
+   ======================================================  ==========  ==========
+
+2. Resets
+=========
+
+Each clock domain has its own active-low synchronous reset, which the host drives.
+Neither reset passes a synchronizer in the block. Each pin is sampled by a register
+on its own clock and carried through registered stages to the registers that it
+clears. The host must therefore drive each reset from its own clock domain within the
+input budget below, and both clocks must run while either reset is low. The minimum
+lengths are those of the interface document, section 6, which also gives what each
+reset alone does.
+
+.. table:: Resets
+
+   ============  ========  ====================  ================================  ==========
+   Reset         Clock     Minimum low time      Registered stages in the block    Budget
+   ============  ========  ====================  ================================  ==========
+   core_rst_n    core_clk  8 core_clk cycles     2 at the pin, then 2 in each      454.5 ps
+                                                 region
+   cfg_rst_n     cfg_clk   4 cfg_clk cycles      2                                 909 ps
+   ============  ========  ====================  ================================  ==========
+
+The two resets are independent. Either can be applied alone, also in mid-traffic, and
+they can be released in either order. At power-up both are held low for at least their
+minimum lengths with both clocks running, which brings the block to its reset state
+from any start state. After the core reset the block starts as follows:
+
+- The bank fabric clears its credit count while ``core_rst_n`` is low at the pin. It
+  then receives 14 credits as pulses, one per cycle, from the sixth cycle after the
+  first edge at which the pin is sampled high (interface document, section 3.2).
+- Accesses to Q_CMD, Q_STATUS and the counters complete with SLVERR while the core
+  domain is in reset, which bit 0 of CORE_STATUS shows. The host starts a query once
+  that bit reads 0, by writing Q_K and then START in Q_CMD.
+
+3. Ports
+========
+
+3.1 Budgets, drivers and loads
+------------------------------
+
+A budget is the part of the cycle that the constraints leave outside the block,
+counted from the mean clock arrival at the registers of the block (section 1.3). An
+input budget is the time after that edge at which the input is valid at the pin, and
+an output budget the time before the next edge at which the outside needs the output.
+All minimum delays are 0, so an outside register must not change a block input before
+that edge and must need no hold time after it. The constraints drive each input from
+a BUFx4_ASAP7_75t_R and load each output with the capacitance that the table gives.
+The functional budgets are listed below. In shift mode all budgets are half the 10 ns
+period.
+
+.. table:: Port budgets in functional mode
+
+   ================  ==================================  ========  ========  ========  ======
+   Interface         Ports                               Clock     Input     Output    Load
+   ================  ==================================  ========  ========  ========  ======
+   Bank N in         ``bankN_score``, ``bankN_qid``,     core_clk  360 ps
+                     ``bankN_valid``, ``bankN_last``
+   Bank N out        ``bankN_credit``, ``bankN_thr``,    core_clk            360 ps    5 fF
+                     ``bankN_thr_qid``,
+                     ``bankN_thr_valid``
+   Results in        ``res_ready``                       core_clk  450 ps
+   Results out       ``res_valid``, ``res_last``,        core_clk            450 ps    10 fF
+                     ``res_qid``, ``res_score``,
+                     ``res_id``
+   Core control      ``core_rst_n``, ``scan_en``,        core_clk  454.5 ps
+                     ``scan_in``
+   Scan out          ``scan_out``                        core_clk            454.5 ps  5 fF
+   Config reset      ``cfg_rst_n``                       cfg_clk   909 ps
+   AXI4-Lite in      ``s_axil_*`` inputs                 cfg_clk   900 ps
+   AXI4-Lite out     ``s_axil_*`` outputs                cfg_clk             900 ps    10 fF
+   ================  ==================================  ========  ========  ========  ======
+
+All outputs are driven by registers, and all inputs are registered where they enter
+except ``res_ready``, ``scan_en`` and the resets (interface document, section 2). The
+sign-off also holds each register on a port path within 45.5 ps (5% of the period)
+of the mean clock arrival, so that the budgets hold at each pin. Section 8 gives the
+skew reached so far.
+
+3.2 Bank fabric
+---------------
+
+The bank fabric abuts the south edge. Bank N connects to the pins of bank N, which lie
+within the span of tile N in the order of the pin-order file, so no bank net needs to
+run sideways. The fabric must keep these rules of the interface document:
+
+- It sends a beat only with a credit. After each core reset it counts the 14 credits
+  of section 3.2 afresh, and it clears its count while ``core_rst_n`` is low.
+- It sends a beat for every row of a query, in order, and never omits one.
+- It replaces a score by 0xFFFF only when the score is strictly above the last
+  threshold received for its query.
+- It sends beats of a tag only while the tag's Q_STATUS reads RUNNING.
+
+3.3 Host
+--------
+
+The results stream runs on core_clk and AXI4-Lite on cfg_clk. The host writes the
+registers with ``s_axil_wstrb`` at 0xF and writes Q_K before START, since the block
+captures k when the start takes effect. It tells the bank fabric when Q_STATUS of a
+tag has read RUNNING.
 
 4. Scan
 =======
 
-The block has 32 scan chains. Chains 0 to 23 run through the tiles, three per tile
-(tile t holds chains 3t to 3t+2), and chains 24 to 31 through the top's own
-flip-flops. The scan flops give only QN, and a chain with an odd number of them
-ends in an inverter, so no chain inverts its data. ``scan_en`` is
-held at 0 in functional mode and at 1 for shift, with both clocks at 100 MHz.
+The block has 32 scan chains of mux-D flip-flops, each within one clock domain.
+Chains 0 to 23 run through the tiles, three to a tile (tile t holds chains 3t to
+3t+2), chains 24 to 30 through the core_clk flip-flops of the top and chain 31 through
+its cfg_clk flip-flops. For shift, ``scan_en`` is held at 1 and both clocks run at
+100 MHz with the alignment of section 1.2. In functional mode ``scan_en`` is held at
+0. Both modes hold ``scan_en`` constant, so neither times a change of it, and it
+should change only while both clocks are stopped. A chain with an odd number of
+flip-flops ends in an inverter, so no chain inverts its data from end to end.
+
+The chains and their lengths are listed below. The lengths of the tile chains are the
+same in all eight copies and come from the scan stitch of the tile database of run
+P9a. The lengths of the top chains come from the scan stitch of the placed top of run
+P9, which has not been routed yet.
+
+.. table:: Scan chains
+
+   ==================  ========  ==================  ===========================================
+   Chains              Clock     Flip-flops          Pins on the north edge
+   ==================  ========  ==================  ===========================================
+   3t, 3t+1, 3t+2      core_clk  892, 892, 891       ``scan_in`` and ``scan_out`` 0 to 11 west
+   for tile t                                        of core_clk, 12 to 23 east of it
+   24, 25, 26, 28, 29  core_clk  1,277 each          east of core_clk, after the tile chains
+   27, 30              core_clk  1,278 each          east of core_clk, after the tile chains
+   31                  cfg_clk   136                 east of core_clk, last
+   ==================  ========  ==================  ===========================================
+
+The longest chain holds 1,278 flip-flops, so one load takes 1,278 shift cycles,
+12.78 us at 100 MHz. The scan flush of run P8 shifted 1,478 cycles through the 32
+chains of that run's final top netlist and passed.
 
 5. Power
 ========
 
+5.1 Supply bumps
+----------------
+
 The block takes its supply through bumps on its M9 straps, 2.0 um wide, which run
 north to south in VSS and VDD pairs at a pitch of 19.28 um. Each bump row serves one
-rail, and the die must place a bump of 16 um on every strap of that rail in each row,
-so that the top level's share of the static drop stays within 2.0% with the current
-of the tiles and the SRAMs (the six SRAMs draw about 48 mW of the block's 65 mW, in
-the east column). The bumps lie as below, in um from the block's south-west corner;
-the table is written from the same file as the grid.
+rail, and the die must place a bump of 16 um on every strap of that rail in each row.
+That makes 18 straps of each rail in three rows, 54 bumps a rail and 108 in all. The
+analysis of the sign-off feeds each bump at five points along its strap. The bumps
+lie as below, in um from the south-west corner of the block, and the table is written
+from the same file as the grid.
 
 .. generated by scripts/supply_bumps.py from floorplan/tks_top.supply: begin
 
@@ -85,3 +245,169 @@ the table is written from the same file as the grid.
    ======  =====================================  ==========================
 
 .. generated by scripts/supply_bumps.py from floorplan/tks_top.supply: end
+
+5.2 Current per rail
+--------------------
+
+Under the sustained workload at TT (0.7 V) the block draws 64.6 mW (run P8). VDD and
+VSS each carry the same current, 92.3 mA, which divides between the regions of the
+block as listed below. The figures of the regions come from the power map of run P8
+and are rounded, so they add up to 64.7 mW.
+
+.. table:: Power and current per rail by region (run P8, TT)
+
+   =============================  ==========  ====================
+   Region                         Power       Current per rail
+   =============================  ==========  ====================
+   SRAMs (six, 8.05 mW each)      48.3 mW     69.0 mA
+   East column logic              3.0 mW      4.3 mA
+   Tiles (eight)                  8.9 mW      12.7 mA
+   Feeder strip                   3.2 mW      4.6 mA
+   Merge band                     1.3 mW      1.9 mA
+   Block                          64.6 mW     92.3 mA
+   =============================  ==========  ====================
+
+On average a bump carries 1.7 mA. The current is not spread evenly, since 73.3 mA of
+each rail is drawn in the east column, east of x = 265 um, where each rail has 15 of
+its 54 bumps. The current of each bump was not computed, and neither was the power at
+SS or FF. The SRAMs' share is an estimate (section 6). The tiles count in this table
+with 1.115 mW each, the power of the tile of run P8. The tile of run P9a draws
+1.10 mW.
+
+At SS the leakage of the top's own cells was 1,345 uW after Vt recovery (run P8c),
+and that of each tile 124.2 uW (run P7, which the tile of run P8 repeated exactly).
+The leakage of the tile of run P9a was not recorded. The SRAM view gives 128.9 uW for
+each macro, at 25 C only.
+
+5.3 Static IR drop
+------------------
+
+The static drop is limited to 3% per rail, shared as 1.0% in the tile and 2.0% in the
+top, since the drops of the two levels add. The analysis takes each bump feed point as
+an ideal source at 0.7 V, so the drop of the die up to the bumps is outside the 3% of
+the block and must be budgeted by the die. The drop in the tile is 0.24% on VDD and
+0.23% on VSS (run P9a). The drop in the top with its present grid is given in
+section 8.
+
+6. Register-file SRAMs
+======================
+
+The six SRAMs of the heap are register-file macros of the kit, two each of
+fakeregfile_32x46, fakeregfile_64x64 and fakeregfile_128x64. The kit gives them one
+Liberty view, at typical conditions (0.7 V, 25 C), and the flow and the sign-off use
+that view at SS, TT and FF alike. The three sizes share the same timing values. The
+constraints derate the delays of the macros by 10% early and late instead of the 5%
+of the other cells, and the limits add 2 mW to the power of each macro. The figures of
+the view and what the block makes of them are listed below. All of them are estimates.
+
+.. table:: SRAM figures from the typical-only view (estimates)
+
+   ================================  =============================  ==============================
+   Item                              View                           As used by the block
+   ================================  =============================  ==============================
+   Read clock to ``rdata_out``       218 ps at every slew and       196.2 ps early, 239.8 ps late
+                                     load
+   Setup and hold at each input      50 ps and 50 ps                as in the view
+   Minimum clock period              157 ps                         as in the view
+   Leakage                           128.9 uW at 25 C               as in the view
+   Power under the workload          6.05 mW each (run P8)          8.05 mW each with the limits'
+                                                                    2 mW, 11.5 mA at 0.7 V
+   ================================  =============================  ==============================
+
+The figures of the top that involve them are therefore estimates as well: the setup
+and hold of the SRAM levels of the heap at both corners, 48.3 of the 64.6 mW of the
+block with their current, and the static IR drop, which peaks at the SRAMs. Views of
+the SRAMs at SS and FF are needed to replace them.
+
+7. Tile boundary
+================
+
+The tile is timed alone, with budgets for the feeder registers of the top under its
+south edge and the merge-node buffers over its north edge, both within 15 um
+(specification, section 9.3). Each pin also keeps 5 ps of hold. The inputs may change
+5 ps before the mean clock arrival at the registers of the tile and the outputs hold
+until 5 ps after it, because the top repairs hold through the timing view of the tile,
+which can read a few picoseconds better than flat timing. The functional budgets of
+the tile are listed below. In shift mode all budgets are 5 ns.
+
+.. table:: Tile port budgets in functional mode
+
+   ================================================  ======  ========  ========  ========  ======
+   Ports                                             Edge    Input     Output    Minimum   Load
+   ================================================  ======  ========  ========  ========  ======
+   ``in_score``, ``in_qid``, ``in_valid``,           south   120 ps              -5 ps
+   ``in_last``, ``thr_*``, ``qrun``, ``qclear``,
+   ``bank_id``, ``core_rst_n``
+   ``in_credit``, ``in_nocredit``, ``in_idle``       south             150 ps    -5 ps     5 fF
+   ``out_ready``                                     north   120 ps              -5 ps
+   ``out_score``, ``out_id``, ``out_qid``,           north             150 ps    -5 ps     5 fF
+   ``out_end``, ``out_valid``
+   ``scan_en``, ``scan_in``                          north   454.5 ps            -5 ps
+   ``scan_out``                                      north             454.5 ps  -5 ps     5 fF
+   ================================================  ======  ========  ========  ========  ======
+
+The sign-off drives each tile input from a BUFx4_ASAP7_75t_R. The timing views of the
+tile are written with input transitions instead (20 ps on the data pins and 40 ps on
+the clock), and their setup and hold values carry the constraints' 5% derates. The top
+repairs hold to the views with 2 ps over the 8 ps of hold uncertainty.
+
+The tile of run P9a meets these budgets with +23.6 ps of setup at SS and +6.8 ps of
+hold at FF, which is under the 10 ps of hold that the flow of the tile aims at. Its
+clock insertion is 224.2 ps at SS and 132.5 ps at FF, as the clock tree of the top in
+run P9d read it from the final tile database, and the top clocks each tile clock pin
+early by that much. How closely the views follow flat timing at the tile pins is
+given in section 8.
+
+8. Known limitations
+====================
+
+The block is not signed off. The tile signs off with 26 checks passed (run P9a). The
+last complete sign-off of the top is that of run P8, which failed four of its checks.
+Run P9 rebuilds the top with a fix for each of them, but its global route did not
+complete, so no routed P9 top exists and none of its routed figures has been measured.
+The open items are listed below, each with its latest figure and the run that made it.
+
+.. table:: Open items
+
+   ======================  ================================================  ============  ========
+   Item                    Figure                                            Run           Limit
+   ======================  ================================================  ============  ========
+   Top global route        the first attempt stopped in its second repair    P9e, P9f      routed
+                           round (RSZ-0074) after -19.0 ps of setup at SS
+                           and -6.4 ps of hold at FF, and the second ended
+                           in congestion (GRT-0116)
+   Top setup, routed       -38.0 ps at SS, 12 endpoints                      P8            met
+   Top hold, routed        -0.6 ps at FF, 5 endpoints                        P8            met
+   Flat timing             setup -69.7 ps at SS, hold -2.4 ps at FF          P8            met
+   Views against flat      setup within 6 ps at the tile data pins, hold     P9b, on the   5 ps
+                           10 to 12 ps lower flat at the tile outputs,       P8 top
+                           since a view holds one clock-to-output table,
+                           and up to 34 ps lower at ``scan_in`` with ample
+                           slack
+   Top static IR drop      7.99% on VDD and 8.77% on VSS with the grid of    P8            2.0%
+                           run P8
+   Top static IR drop      1.34% on VDD and 1.72% on VSS with the present    P9c, trial D  2.0%
+                           grid on the netlist of run P8
+   Port register skew      52.7 ps at SS                                     P8            45.5 ps
+   Port register skew      117.4 ps at SS after the clock tree, before the   P9d           45.5 ps
+                           delay buffers of the ECO, which leave all leaves
+                           within 10 ps on that database except five leaves
+                           over clock gates, 11 to 24 ps late
+   Gate-level runs         all runs failed from random starts at the tile    P8            pass
+                           assertions, which wait for a first reset since
+                           run P9
+   ======================  ================================================  ============  ========
+
+``make signoff`` has not yet run from a clean checkout to the end, and the scan flush
+and the reset X check have not run on the netlists of run P9. The figures of the
+routed top of run P8 stand until a routed top is signed off.
+
+Three weaknesses remain that the sign-off passes. The reset value of query 3's run
+flag in the threshold relay is a mutant that the testbench does not catch (29 of 30
+mutants caught at the top, on the RTL of run P9). The testbench cannot reach it from
+the ports, since the flag is set for one cycle only, in which no credit is free. The
+testbench checks the latencies of the relay, 2 cycles to the bank ports and 3 to the
+filters, inside the design only in builds with ``INTERNAL_PROBES``, which the sign-off
+does not set, and it checks the update edge of the filter at the ports in all runs.
+Synthesis merges the equal run and abort registers of the feeders across the banks
+into one set, which is placed with the feeder of bank 0.
