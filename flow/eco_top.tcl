@@ -47,8 +47,49 @@ foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# ---------------------------------------------------------------- clock
+# The clock tree stage met the tiles' registers to the top's registers on
+# placement parasitics. Routed, the tiles came 30 to 36 ps early (run P10b,
+# extracted), which cost setup at the tiles' inputs and hold at the merge
+# leaves' inputs from the tiles, so delay goes ahead of the tile branch's
+# root until the two means are within half a delay buffer.
 source flow/feeder_leaves.tcl
-balance_feeder_leaves $build/reports/15_feeder_leaves.rpt
+source $build/tile_latency.tcl
+set core_registers {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} { lappend core_registers $pin }
+}
+set tile_clock_pins [get_pins -of_objects [get_cells * -filter "ref_name == $tile_master"] -filter "name == core_clk"]
+proc tile_offset {} {
+    global core_registers tile_clock_pins tile_latency
+    sta::worst_slack_cmd max
+    expr {[mean_arrival $core_registers SS] - [mean_arrival $tile_clock_pins SS] - $tile_latency(SS)}
+}
+set tile_offset_before [tile_offset]
+set tile_delays 0
+while {[tile_offset] > $clock_delay_step / 2.0 && $tile_delays < 6} {
+    set head [$block findInst core_clk_tile_root]
+    lassign [$head getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins core_clk_tile_root/A] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron] - 0.5}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name core_clk_tile_eco_delay_$tile_delays -net_name core_clk_tile_eco_delay_net_$tile_delays
+    incr tile_delays
+}
+set file [open $report a]
+puts $file [format "\n%-40s %10.1f ps" "tiles' registers early, SS, before" $tile_offset_before]
+puts $file [format "%-40s %10.1f ps" "tiles' registers early, SS, after" [tile_offset]]
+puts $file [format "%-40s %10d" "delay buffers ahead of the tile branch" $tile_delays]
+close $file
+
+# The strip's registers launch into the tiles' inputs, whose budget of 120 ps
+# counts from the mean clock arrival at the tiles' registers, the tightest
+# budget of the strip (tile 4's in_valid at -6.1 ps on the extracted database
+# of run P10b). The bank ports' inputs that the strip captures have 360 ps,
+# and hold at the tiles' inputs kept 53 ps at FF, so the strip's leaves are
+# brought to 20 ps ahead of the register mean, within the 45.5 ps that port
+# registers may lie off it.
+set feeder_clock_lead 20.0
+balance_feeder_leaves $build/reports/15_feeder_leaves.rpt 0 $feeder_clock_lead
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
@@ -92,8 +133,23 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
 }
+# A few gcells may stay over capacity, which the detailed router resolves: run
+# P10b's 736 hold buffers left 15 units of overflow in seven gcells of the
+# merge band beside the east column (GRT-0116). The count is reported, and
+# the detailed route below must still end with no violation.
 set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
-global_route -congestion_iterations 30 -verbose -congestion_report_file $build/reports/15_eco_congestion.rpt
+file delete $build/reports/15_eco_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/15_eco_congestion.rpt
+set overflow 0
+if {[file exists $build/reports/15_eco_congestion.rpt]} {
+    set file [open $build/reports/15_eco_congestion.rpt]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+}
+set file [open $report a]
+puts $file [format "%-40s %10d" "global route, gcells over capacity" $overflow]
+close $file
 
 # ---------------------------------------------------------------- route
 filler_placement $fill_cells

@@ -58,10 +58,28 @@ proc leaf_registers {leaf} {
     return $pins
 }
 
-# Delay buffers ahead of the early leaves, with a report of each leaf. With
-# placement parasitics (the clock tree stage) they are estimated again after
-# each round; inside an incremental route the router updates them.
-proc balance_feeder_leaves {report_file {placement 0}} {
+# The delay buffer that drives a leaf alone is taken out, and the leaf joins
+# the net ahead of it; returns 0 where the leaf has none
+proc remove_leaf_delay {leaf} {
+    set input  [$leaf findITerm A]
+    set net    [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} { return 0 }
+    set buffer [$driver getInst]
+    if {![string match feeder_leaf_delay_* [$buffer getName]]} { return 0 }
+    set upstream [[$buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    return 1
+}
+
+# Delay buffers ahead of the early leaves until each is within half a buffer
+# of the registers' mean less the lead, and out from ahead of a leaf that is
+# a whole buffer late; with a report of each leaf. With placement parasitics (the clock
+# tree stage) they are estimated again after each round.
+proc balance_feeder_leaves {report_file {placement 0} {lead 0.0}} {
     global clock_delay_step clock_delay_buffer
     set block [ord::get_db_block]
     set registers {}
@@ -69,13 +87,27 @@ proc balance_feeder_leaves {report_file {placement 0}} {
         if {[regexp {^(SDF|DFF)} [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} { lappend registers $pin }
     }
     sta::worst_slack_cmd max
-    set target [mean_arrival $registers SS]
+    set mean   [mean_arrival $registers SS]
+    set target [expr {$mean - $lead}]
 
+    # Each leaf, past the delay buffers that an earlier run put ahead of it
     set leaves {}
     foreach net [$block getNets] {
         if {![string match core_clk_feeder_bank_*_net [$net getName]]} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { lappend leaves [$iterm getInst] }
+            if {![$iterm isInputSignal]} continue
+            set leaf [$iterm getInst]
+            while {[string match feeder_leaf_delay_* [$leaf getName]]} {
+                set loads {}
+                foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+                    if {[$load isInputSignal]} { lappend loads [$load getInst] }
+                }
+                if {[llength $loads] != 1} {
+                    error "delay buffer [$leaf getName] drives [llength $loads] loads"
+                }
+                set leaf [lindex $loads 0]
+            }
+            lappend leaves $leaf
         }
     }
     if {![llength $leaves]} {
@@ -83,8 +115,10 @@ proc balance_feeder_leaves {report_file {placement 0}} {
     }
 
     set leaf_file [open $report_file w]
-    puts $leaf_file [format "%-28s %10.1f ps" "register mean arrival, SS" $target]
+    puts $leaf_file [format "%-28s %10.1f ps" "register mean arrival, SS" $mean]
+    puts $leaf_file [format "%-28s %10.1f ps" "leaf target, SS" $target]
     set inserted 0
+    set removed  0
     set first [llength [get_cells -quiet feeder_leaf_delay_*]]
     foreach leaf $leaves {
         set leaf_pins($leaf) [leaf_registers $leaf]
@@ -94,6 +128,11 @@ proc balance_feeder_leaves {report_file {placement 0}} {
         set added 0
         foreach leaf $leaves {
             set early [expr {$target - [mean_arrival $leaf_pins($leaf) SS]}]
+            if {$early < -$clock_delay_step && [remove_leaf_delay $leaf]} {
+                incr removed
+                incr added
+                continue
+            }
             if {$early <= $clock_delay_step / 2.0} continue
             set input [$leaf findITerm A]
             lassign [$leaf getLocation] x y
@@ -112,7 +151,8 @@ proc balance_feeder_leaves {report_file {placement 0}} {
         puts $leaf_file [format "%-40s %5d registers %8.1f ps early, then %6.1f" [$leaf getName] [llength $leaf_pins($leaf)] \
             [expr {$target - $leaf_before($leaf)}] [expr {$target - [mean_arrival $leaf_pins($leaf) SS]}]]
     }
-    puts $leaf_file [format "%-28s %10d" "delay buffers" $inserted]
+    puts $leaf_file [format "%-28s %10d" "delay buffers added" $inserted]
+    puts $leaf_file [format "%-28s %10d" "delay buffers removed" $removed]
     close $leaf_file
     return $inserted
 }
