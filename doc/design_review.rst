@@ -132,6 +132,21 @@ it. Bench runs are named by their ``+test`` argument.
      - The threshold relay's latencies (2 cycles to the bank ports, 3 to the filters) had no check of their own.
      - Bench assertions on every root write, at every bank port and every tile's filter register, and a port-level check of the filter's update edge.
      - ``lastfilter`` in every run; the internal checks in runs built with ``INTERNAL_PROBES``, seen to fail on a relay with one more stage
+   * - F7
+     - medium
+     - The top's hold repair at global route, inside an incremental route, took 70 minutes for its first round and ended in congestion (GRT-0116, run P9).
+     - Repairs at global route run outside an incremental route and the whole design is routed again after each round; the top repairs hold in its ECO on the extracted database.
+     - runs P10a and P10b: the ECO's hold repair placed 736 buffers in minutes, and its detailed route ended with no violation
+   * - F8
+     - medium
+     - Met on placement parasitics, the tiles' registers came 30 to 36 ps before the top's once routed, which put tile 4's ``in_valid`` at -6.1 ps and merge-leaf inputs from the tiles at -27.0 ps of hold (run P10b, extracted).
+     - The ECO meets the tile branch to the register mean again on the extracted parasitics, and brings the strip's leaves to 20 ps ahead of it.
+     - the ECO report of run P10b (32.9 ps to 4.7 ps), then sign-off ``slack`` and ``clocks``
+   * - F9
+     - low
+     - The strip's early leaves got their delay only in the ECO, so global route saw 527 hold misses there (run P9).
+     - The clock tree stage balances the strip's leaves once the strip's branch is balanced.
+     - the clock tree report of run P10a (73 delay buffers, every strip leaf within 10.4 ps)
 
 2. Alternatives not taken
 =========================

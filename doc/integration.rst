@@ -199,9 +199,7 @@ should change only while both clocks are stopped. A chain with an odd number of
 flip-flops ends in an inverter, so no chain inverts its data from end to end.
 
 The chains and their lengths are listed below. The lengths of the tile chains are the
-same in all eight copies and come from the scan stitch of the tile database of run
-P9a. The lengths of the top chains come from the scan stitch of the placed top of run
-P9, which has not been routed yet.
+same in all eight copies. All lengths come from the scan stitch of run P10c.
 
 .. table:: Scan chains
 
@@ -216,8 +214,8 @@ P9, which has not been routed yet.
    ==================  ========  ==================  ===========================================
 
 The longest chain holds 1,278 flip-flops, so one load takes 1,278 shift cycles,
-12.78 us at 100 MHz. The scan flush of run P8 shifted 1,478 cycles through the 32
-chains of that run's final top netlist and passed.
+12.78 us at 100 MHz. The scan flush of run P10c shifted a pattern through the 32 chains of that run's
+final top netlist and passed.
 
 5. Power
 ========
@@ -351,60 +349,51 @@ tile are written with input transitions instead (20 ps on the data pins and 40 p
 the clock), and their setup and hold values carry the constraints' 5% derates. The top
 repairs hold to the views with 2 ps over the 8 ps of hold uncertainty.
 
-The tile of run P9a meets these budgets with +23.6 ps of setup at SS and +6.8 ps of
+The tile of run P10c meets these budgets with +30.3 ps of setup at SS and +7.8 ps of
 hold at FF, which is under the 10 ps of hold that the flow of the tile aims at. Its
-clock insertion is 224.2 ps at SS and 132.5 ps at FF, as the clock tree of the top in
-run P9d read it from the final tile database, and the top clocks each tile clock pin
-early by that much. How closely the views follow flat timing at the tile pins is
+clock insertion is 235.0 ps at SS and 135.9 ps at FF, as the top's flow read it from
+the final tile database, and the top clocks each tile clock pin early by that much. How closely the views follow flat timing at the tile pins is
 given in section 8.
 
 8. Known limitations
 ====================
 
-The block is not signed off. The tile signs off with 26 checks passed (run P9a). The
-last complete sign-off of the top is that of run P8, which failed four of its checks.
-Run P9 rebuilds the top with a fix for each of them, but its global route did not
-complete, so no routed P9 top exists and none of its routed figures has been measured.
-The open items are listed below, each with its latest figure and the run that made it.
+The block is not signed off. The tile signs off (run P10c, ``make signoff`` from a
+clean checkout). The top's sign-off of the same run failed its slack, its slew and
+capacitance limits and its die-area goal, and passed its power grid, clocks,
+gate-level runs, DRC and LVS. The open items are listed below, each with its latest
+figure and the run that made it.
 
 .. table:: Open items
 
-   ======================  ================================================  ============  ========
+   ======================  ================================================  ============  ==========
    Item                    Figure                                            Run           Limit
-   ======================  ================================================  ============  ========
-   Top global route        the first attempt stopped in its second repair    P9e, P9f      routed
-                           round (RSZ-0074) after -19.0 ps of setup at SS
-                           and -6.4 ps of hold at FF, and the second ended
-                           in congestion (GRT-0116)
-   Top setup, routed       -38.0 ps at SS, 12 endpoints                      P8            met
-   Top hold, routed        -0.6 ps at FF, 5 endpoints                        P8            met
-   Flat timing             setup -69.7 ps at SS, hold -2.4 ps at FF          P8            met
+   ======================  ================================================  ============  ==========
+   Top setup, routed       -230.1 ps at SS, 31 endpoints, into tile 6's      P10c          met
+                           ``out_ready`` through a detoured net
+   Top output setup        -247.3 ps at SS at ``scan_out[22]``               P10c          met
+   Top hold, routed        -24.1 ps at FF, 360 endpoints, mostly scan        P10c          met
+                           links; -10.0 ps at TT
+   Top slew, capacitance   50 pins over slew (0.89 ns), 8 over capacitance   P10c          Liberty
+                           (45.5 fF)
+   Die outline             354.024 x 117.990 um, 41,771 um2                  P10c          41,574 um2
+   SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P10c          2 mW
+   Flat timing             not judged on the routed P10 top                  P10c          met
    Views against flat      setup within 6 ps at the tile data pins, hold     P9b, on the   5 ps
                            10 to 12 ps lower flat at the tile outputs,       P8 top
-                           since a view holds one clock-to-output table,
-                           and up to 34 ps lower at ``scan_in`` with ample
-                           slack
-   Top static IR drop      7.99% on VDD and 8.77% on VSS with the grid of    P8            2.0%
-                           run P8
-   Top static IR drop      1.34% on VDD and 1.72% on VSS with the present    P9c, trial D  2.0%
-                           grid on the netlist of run P8
-   Port register skew      52.7 ps at SS                                     P8            45.5 ps
-   Port register skew      117.4 ps at SS after the clock tree, before the   P9d           45.5 ps
-                           delay buffers of the ECO, which leave all leaves
-                           within 10 ps on that database except five leaves
-                           over clock gates, 11 to 24 ps late
-   Gate-level runs         all runs failed from random starts at the tile    P8            pass
-                           assertions, which wait for a first reset since
-                           run P9
-   ======================  ================================================  ============  ========
+                           since a view holds one clock-to-output table
+   ======================  ================================================  ============  ==========
 
-``make signoff`` has not yet run from a clean checkout to the end, and the scan flush
-and the reset X check have not run on the netlists of run P9. The figures of the
-routed top of run P8 stand until a routed top is signed off.
+The setup, slew and capacitance misses lie on nets that the ECO's route detoured round
+the overflow that its hold buffers left in the merge band, and the hold misses on
+short paths whose capture clock the ECO's reroute of the clock moved. The die area
+follows the synthesized cell area, since the floorplan sizes the die from it. The
+top's static drop was 1.34% on VDD and 1.85% on VSS (run P10c, limit 2.0%), and
+every port register lay within 44.1 ps of the mean at SS (limit 45.5 ps).
 
 Three weaknesses remain that the sign-off passes. The reset value of query 3's run
 flag in the threshold relay is a mutant that the testbench does not catch (29 of 30
-mutants caught at the top, on the RTL of run P9). The testbench cannot reach it from
+mutants caught at the top, run P10c). The testbench cannot reach it from
 the ports, since the flag is set for one cycle only, in which no credit is free. The
 testbench checks the latencies of the relay, 2 cycles to the bank ports and 3 to the
 filters, inside the design only in builds with ``INTERNAL_PROBES``, which the sign-off

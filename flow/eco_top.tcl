@@ -103,19 +103,24 @@ set_timing_derate -early -cell_delay 0.91 $tiles
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_timing_derate -early -cell_delay 0.95 $tiles
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![info exists master_before($name)]} continue
-    if {$master_before($name) ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $name
+proc legalize_changed {} {
+    global master_before
+    set block  [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![info exists master_before($name)]} continue
+        if {$master_before($name) ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $name
+    }
+    detailed_placement
+    foreach name $locked {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach name $locked {
-    [$block findInst $name] setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed
 
 # Nets whose pins changed or moved are counted for the report
 set shapes_after [net_shapes]
@@ -126,29 +131,58 @@ dict for {name pins} $shapes_after {
     }
 }
 # The router keeps a net that has wires as it is, so every signal wire is
-# destroyed first and the whole design is routed globally and in detail again.
+# destroyed first and the signal nets are routed globally and in detail again.
 # Routed again only on the changed nets, the detailed router had stopped on
-# pins of untouched cells that had no access point left (DRT-1231).
+# pins of untouched cells that had no access point left (DRT-1231). The clock
+# nets keep their routes, so that the clock delays that the hold repair above
+# read from the extraction stand: rerouted too, they moved the capture clock
+# of scan links by up to 24 ps at FF (run P10b, 360 hold misses at sign-off).
+# A clock net whose pins the clock steps above changed is routed again, since
+# its old wires no longer reach them (DRT-0206 at a strip leaf's delay buffer).
+set kept_clock_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK" && [dict exists $shapes_before $name]
+        && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
+        incr kept_clock_nets
+        continue
+    }
     odb::dbWire_destroy [$net getWire]
 }
+
 # A few gcells may stay over capacity, which the detailed router resolves: run
 # P10b's 736 hold buffers left 15 units of overflow in seven gcells of the
 # merge band beside the east column (GRT-0116). The count is reported, and
 # the detailed route below must still end with no violation.
-set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
-file delete $build/reports/15_eco_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $build/reports/15_eco_congestion.rpt
-set overflow 0
-if {[file exists $build/reports/15_eco_congestion.rpt]} {
-    set file [open $build/reports/15_eco_congestion.rpt]
-    set overflow [regexp -all {violation type} [read $file]]
+proc eco_global_route {round} {
+    global build report route_layers layer_adjustment
+    set congestion $build/reports/15_eco_congestion_$round.rpt
+    file delete $congestion
+    global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+    set overflow 0
+    if {[file exists $congestion]} {
+        set file [open $congestion]
+        set overflow [regexp -all {violation type} [read $file]]
+        close $file
+    }
+    set file [open $report a]
+    puts $file [format "%-40s %10d" "global route $round, gcells over capacity" $overflow]
     close $file
 }
+set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
+eco_global_route 1
+
+# Nets that the route detoured round that overflow came back with up to
+# 0.89 ns of slew and 45 fF (run P10b, merge root to cand_id and cand_score),
+# so design repair runs on the new routes, and the repaired nets are legalized
+# and routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+legalize_changed
+eco_global_route 2
 set file [open $report a]
-puts $file [format "%-40s %10d" "global route, gcells over capacity" $overflow]
+puts $file [format "%-40s %10d" "clock nets that keep their routes" $kept_clock_nets]
 close $file
 
 # ---------------------------------------------------------------- route

@@ -14,40 +14,45 @@ extracted. Empty cells were not measured.
 
 .. table:: Runs
 
-   ===  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
-   Run  Level     Stage reached       WNS ps  TNS ns  Hold ps  Overflow  DRC  Area um2  Record
-   ===  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
-   P1   tks_tile  synthesis (trial)                                           1,344     ``p1_tile_block_depth.rst``
-   P2a  tks_tile  detailed placement  -46.5                                             ``p2_tile_place.rst``
-   P2b  tks_tile  detailed placement  -6.6    -0.164  +19                     1,649     ``p2_tile_place.rst``
-   P2c  tks_tile  detailed placement  +2.2    0.0     +9.4                    1,649     ``p2_tile_place.rst``
-   P3a  tks_top   detailed placement  -1,659                                            ``p3_top_place.rst``
-   P3b  tks_top   detailed placement  -542                                              ``p3_top_place.rst``
-   P3c  tks_top   detailed placement  -193                                              ``p3_top_place.rst``
-   P3d  tks_top   detailed placement  -35.9   -3.25   +18.4    none           4,761     ``p3_top_place.rst``
-   P4a  tks_tile  clock tree          +10.5   0.0     +3.5                    1,846     ``p4_tile_route.rst``
-   P4b  tks_tile  global route        -2.7    -0.007  +8.5     0              1,851     ``p4_tile_route.rst``
-   P4c  tks_tile  sign-off            +11.2   0.0     +5.0               0    1,826     ``p4_tile_route.rst``
-   P5   tks_tile  sign-off (PASS)     +11.2   0.0     +5.0               0    1,826     ``p4_tile_route.rst``
-   P6a  tks_top   detailed placement  -4.5    -0.009  +16.6                             ``p6_top_clock_route.rst``
-   P6b  tks_top   detailed placement  -11.8   -0.417  +16.5                   5,949     ``p6_top_clock_route.rst``
-   P6d  tks_top   clock tree          -153.4  -26.1   -108.2                            ``p6_top_clock_route.rst``
-   P6e  tks_top   clock tree          -127.2  -13.7   -90.4                             ``p6_top_clock_route.rst``
-   P6f  tks_top   clock tree          -46.4   -0.297  -0.1                    6,784     ``p6_top_clock_route.rst``
-   P6h  tks_top   global route        -373.3  -40.6   -9.5     0                        ``p6_top_clock_route.rst``
-   P7   tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p4_tile_route.rst``
-   P8a  tks_top   global route        -35.9   -0.136  +1.8     0                        ``p8_top_route_eco.rst``
-   P8b  tks_top   detailed route      -34.3   -0.117  -7.9               0              ``p8_top_route_eco.rst``
-   P8c  tks_top   Vt recovery         -34.3   -0.117  -7.9               0              ``p8_top_route_eco.rst``
-   P8d  tks_top   ECO, routed         -32.3   -0.235  -0.6               0              ``p8_top_route_eco.rst``
-   P8f  tks_top   sign-off (FAIL)     -38.0   -0.272  -0.6               0    7,061     ``p8_top_route_eco.rst``
-   P8   tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p8_top_route_eco.rst``
-   P9a  tks_tile  sign-off (PASS)     +23.6   0.0     +6.8               0    1,839     ``p9_closure.rst``
-   P9c  tks_top   grid trials on P8                                                     ``p9_closure.rst``
-   P9d  tks_top   clock tree          -170.0          -1.7                    7,010     ``p9_closure.rst``
-   P9e  tks_top   global route, 1st   -19.0   -0.338  -6.4     RSZ-0074                 ``p9_closure.rst``
-   P9f  tks_top   global route, 2nd                            GRT-0116                 ``p9_closure.rst``
-   ===  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
+   ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
+   Run   Level     Stage reached       WNS ps  TNS ns  Hold ps  Overflow  DRC  Area um2  Record
+   ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
+   P1    tks_tile  synthesis (trial)                                           1,344     ``p1_tile_block_depth.rst``
+   P2a   tks_tile  detailed placement  -46.5                                             ``p2_tile_place.rst``
+   P2b   tks_tile  detailed placement  -6.6    -0.164  +19                     1,649     ``p2_tile_place.rst``
+   P2c   tks_tile  detailed placement  +2.2    0.0     +9.4                    1,649     ``p2_tile_place.rst``
+   P3a   tks_top   detailed placement  -1,659                                            ``p3_top_place.rst``
+   P3b   tks_top   detailed placement  -542                                              ``p3_top_place.rst``
+   P3c   tks_top   detailed placement  -193                                              ``p3_top_place.rst``
+   P3d   tks_top   detailed placement  -35.9   -3.25   +18.4    none           4,761     ``p3_top_place.rst``
+   P4a   tks_tile  clock tree          +10.5   0.0     +3.5                    1,846     ``p4_tile_route.rst``
+   P4b   tks_tile  global route        -2.7    -0.007  +8.5     0              1,851     ``p4_tile_route.rst``
+   P4c   tks_tile  sign-off            +11.2   0.0     +5.0               0    1,826     ``p4_tile_route.rst``
+   P5    tks_tile  sign-off (PASS)     +11.2   0.0     +5.0               0    1,826     ``p4_tile_route.rst``
+   P6a   tks_top   detailed placement  -4.5    -0.009  +16.6                             ``p6_top_clock_route.rst``
+   P6b   tks_top   detailed placement  -11.8   -0.417  +16.5                   5,949     ``p6_top_clock_route.rst``
+   P6d   tks_top   clock tree          -153.4  -26.1   -108.2                            ``p6_top_clock_route.rst``
+   P6e   tks_top   clock tree          -127.2  -13.7   -90.4                             ``p6_top_clock_route.rst``
+   P6f   tks_top   clock tree          -46.4   -0.297  -0.1                    6,784     ``p6_top_clock_route.rst``
+   P6h   tks_top   global route        -373.3  -40.6   -9.5     0                        ``p6_top_clock_route.rst``
+   P7    tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p4_tile_route.rst``
+   P8a   tks_top   global route        -35.9   -0.136  +1.8     0                        ``p8_top_route_eco.rst``
+   P8b   tks_top   detailed route      -34.3   -0.117  -7.9               0              ``p8_top_route_eco.rst``
+   P8c   tks_top   Vt recovery         -34.3   -0.117  -7.9               0              ``p8_top_route_eco.rst``
+   P8d   tks_top   ECO, routed         -32.3   -0.235  -0.6               0              ``p8_top_route_eco.rst``
+   P8f   tks_top   sign-off (FAIL)     -38.0   -0.272  -0.6               0    7,061     ``p8_top_route_eco.rst``
+   P8    tks_tile  sign-off (PASS)     +11.2   0.0     +7.6               0    1,826     ``p8_top_route_eco.rst``
+   P9a   tks_tile  sign-off (PASS)     +23.6   0.0     +6.8               0    1,839     ``p9_closure.rst``
+   P9c   tks_top   grid trials on P8                                                     ``p9_closure.rst``
+   P9d   tks_top   clock tree          -170.0          -1.7                    7,010     ``p9_closure.rst``
+   P9e   tks_top   global route, 1st   -19.0   -0.338  -6.4     RSZ-0074                 ``p9_closure.rst``
+   P9f   tks_top   global route, 2nd                            GRT-0116                 ``p9_closure.rst``
+   P10a  tks_top   global route, stop  -25.4           -18.6                             ``p10_closure.rst``
+   P10b  tks_tile  Vt recovery         +30.9   0.0     +7.8               0    1,839     ``p10_closure.rst``
+   P10b  tks_top   global route        -37.4   -0.260  -37.2    0                        ``p10_closure.rst``
+   P10b  tks_top   detailed route      -6.1    -0.021  -27.0              0              ``p10_closure.rst``
+   P10b  tks_top   sign-off (FAIL)     -247.3          -24.1              0    7,013     ``p10_closure.rst``
+   ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
 The top's overflow figure comes from a trial global route of its placed database.

@@ -28,9 +28,17 @@ check() {
 make tile top-gds top-final-image || { echo "signoff: the build failed"; exit 1; }
 
 # ---------------------------------------------------------------- sign-off command
-# Eight cores each, and the figures of both runs go to runs/signoff.csv
-check tks_tile signoff run signoff/tks_tile.toml -j 8 --record
-check tks_top  signoff run signoff/tks_top.toml -j 8 --record
+# Eight cores each, and the figures of both runs go to runs/signoff.csv. The
+# command exits 0 on SIGNOFF OPEN too, so only its PASS verdict passes here.
+signed_off() {
+  local output status
+  output=$(signoff run "$1" -j 8 --record)
+  status=$?
+  printf '%s\n' "$output"
+  [ "$status" -eq 0 ] && printf '%s\n' "$output" | grep -q "^SIGNOFF PASS"
+}
+check tks_tile signed_off signoff/tks_tile.toml
+check tks_top  signed_off signoff/tks_top.toml
 
 # ---------------------------------------------------------------- bumps
 check top_check_bumps       make top-check-bumps

@@ -12,64 +12,63 @@ SRAMs, the results stream and an AXI4-Lite register file.
 
 ## Status
 
-The block is not signed off. The sorter tile signs off (`SIGNOFF PASS tks_tile`,
-26 checks, run P9a). The top level's last complete sign-off is run P8
-(`SIGNOFF FAIL tks_top`, 25 checks passed). Run P9 rebuilds the top with the fixes
-for every P8 miss. It passed its clock tree, but its global route did not complete:
-the first attempt's second repair round stopped on RSZ-0074 after round 1 had reached
--19.0 ps of setup at SS and -6.4 ps of hold at FF, and the second attempt's
-incremental route ended in congestion (GRT-0116). None of its routed figures exist. Every open item stands in
-`signoff/pending`. The RTL is frozen (specification, section 10), with the two
-changes that section names. Figures come from the runs named in `runs/runs.rst`
-and were made at commit `5ce923e` (P9) or `46f8e78` (P8). Figures of the top rest on
-the SRAMs' typical-only Liberty and are estimates.
+Release 1.0 of the block is not signed off. The sorter tile signs off
+(`SIGNOFF PASS tks_tile`, run P10c, from a clean checkout). The top level does not:
+its last sign-off (run P10c) passed 22 checks and failed slack, electrical and the
+die-area goal, all listed in `signoff/pending` with their figures and causes. Its
+power grid, clock skew at the port registers, gate-level runs, DRC and LVS pass.
+The RTL is frozen (specification, section 10). Figures come from the runs named in
+`runs/runs.rst`, made at commit `67d94ad` (P10c, `make signoff` from a clean checkout
+started at `104746c`; see its record), or earlier where named. Figures of the top rest
+on the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P9 RTL |
-| Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single` |
-| Bench on RTL | every run passes | 12 of 12 | `signoff --only bench`, both levels |
-| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, top |
-| Mutants caught | 85% and 70% | 29 of 30 and 20 of 20 (top) | `signoff --only mutants`, P9 RTL |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks | run P9a |
-| Tile setup and hold, routed | met at SS and FF | +23.6 ps (SS), +6.8 ps (FF) | run P9a |
-| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P9a |
-| Tile DRC and router markers | none | pass, 0 | run P9a |
-| Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.1% SLVT, 32.0% RVT | run P9a, final netlist |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, gatesim, ir, clocks | run P8; P9 not routed |
-| Top setup, routed, func | met at SS | -38.0 ps, 12 endpoints | run P8 |
-| Top hold, routed | met at SS and FF | +6.6 ps (SS), -0.6 ps (FF) | run P8 |
-| Top setup and hold, flat | met at SS and FF | setup -69.7 ps (SS), hold -2.4 ps (FF) | run P8 |
-| Top static IR drop | 2.0% | 7.99% / 8.77% (P8 grid); 1.34% / 1.72% with the P9 grid on the P8 netlist | P8; trial D of P9c |
-| Port register skew at SS | 45.5 ps | 52.7 ps (P8); 117.4 ps after the P9 clock tree, before the ECO's leaf delays | P8; P9d |
-| core_clk to cfg_clk skew at the crossing registers | stated | 6.2 ps (SS), 12.4 ps (FF), after the tree | run P9d |
-| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P8 |
-| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P8 |
-| Reset X check, final netlists | no unknown control output | pass at both levels | run P8 |
-| Die outline | at most 41,574 um2 | 353.160 x 117.720 um (41,574 um2) | run P8, locked goal |
-| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 32.2% RVT | run P8, final netlist |
-| Top power, sustained workload | | 64.6 mW | run P8 |
+| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P10c |
+| Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P10c |
+| Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, top, P10c |
+| Mutants caught | 85% and 70% | 29 of 30 and 20 of 20 (top) | sign-off `mutants`, P10c |
+| Tile sign-off | SIGNOFF PASS | PASS | run P10c |
+| Tile setup, routed | met at SS | +30.3 ps (SS), +248.4 ps (TT), +327.1 ps (FF) | run P10c |
+| Tile hold, routed | met | +7.8 ps (FF), +16.2 ps (TT), +29.9 ps (SS) | run P10c |
+| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c |
+| Tile DRC and router markers | none | pass, 0 | run P10c |
+| Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | run P10c, final netlist |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, goals | run P10c |
+| Top setup, routed, func | met | -230.1 ps (SS), -26.8 ps (TT), +39.3 ps (FF) | run P10c |
+| Top output setup, func | met | -247.3 ps (SS), -96.2 ps (TT), -18.7 ps (FF), at `scan_out[22]` | run P10c |
+| Top hold, routed | met | +1.6 ps (SS), -10.0 ps (TT), -24.1 ps (FF) | run P10c |
+| Top slew and capacitance | Liberty's limits | 50 pins over slew, 8 over capacitance | run P10c |
+| Top static IR drop | 2.0% | 1.34% (VDD), 1.85% (VSS) | run P10c |
+| Port register skew | 45.5 ps | 44.1 ps (SS), 36.9 ps (TT), 38.9 ps (FF) | run P10c |
+| core_clk to cfg_clk skew at the crossing registers | stated | 7.9 ps (SS), 13.3 ps (FF), after the tree | run P10a |
+| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P10c |
+| Gate-level simulation | both levels | pass | run P10c |
+| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P10c |
+| Die outline | at most 41,574 um2 | 354.024 x 117.990 um (41,771 um2) | run P10c, locked goal |
+| Top power, sustained workload | | 64.8 mW | run P10c |
 
-What P9 changes, with the run record `runs/p9_closure.rst`:
+What P10 changed, with the run record `runs/p10_closure.rst`:
 
-- The tile's views carry the SDC's derates at their setup and hold values, which
-  write_timing_model leaves out (43 ps at tile 4's `in_valid` in P8).
-  `make view-agreement` compares the slack through every tile pin, views against
-  flat.
-- The top's supply mesh is derived from the power map, with M9 pairs over both SRAM
-  columns and M6 and M7 at half pitch; the bump rows and the sign-off's feed points
-  come from `floorplan/tks_top.supply` through `make supply-bumps`.
-- Each bank's feeder registers are placed in a region under their tile, the feeder
-  strip has a balanced clock branch of its own, each tile clock pin a buffer of its
-  own, and the ECO adds delay ahead of early strip leaves.
-- The results' output register loads through its own enable, not through a clock
-  gate behind `res_ready`. The tile's assertions wait for a first reset.
+- Repairs at global route run outside an incremental route, and the whole design is
+  routed again after each round. The top leaves hold to its ECO, which repairs on the
+  extracted parasitics and routes the design again (P9's hold repair at global route
+  took 70 minutes and ended in congestion).
+- The clock tree stage balances the feeder strip's leaves; the ECO meets the tile
+  branch to the register mean again on the extracted parasitics (the tiles' registers
+  came 32.9 ps early once routed) and brings the strip's leaves 20 ps ahead of it.
+- `make vt-mix` reports leakage at SS and TT and the slack of the merge node's
+  compare-and-pop, the heap root's compare, heap level 2's pending registers and the
+  threshold relay, before and after the Vt recovery.
+- `make handoff` builds the hand-off views (see Use).
 
-Open, each in `signoff/pending` with its figure: the top's global route with hold
-repair (GRT-0116 in P9; hold is to move to the ECO), and then the top's slack, hold,
-IR drop, port skew and gate-level runs until a routed P9 top is signed off; flat timing and
-the view agreement on the routed P9 top; `make signoff` has never run end to end from
-a clean checkout.
+Open, each in `signoff/pending` with its figure: the top's setup, output setup and
+hold, and its slew and capacitance, all on nets and scan links that the ECO's full
+reroute detoured or whose capture clock it moved; the die outline, which the
+floorplan still derives from the cell area; the SRAM power that the locked limits use
+for the drop (8.05 mW an SRAM against the requirements' 2 mW); flat timing and the
+view agreement on the routed P10 top. The ECO at this commit keeps the clock routes
+and repairs design on its own routes; it was not part of P10c.
 
 Known weaknesses: the relay's reset value of query 3's run flag is a surviving
 mutant, which the bench cannot reach from the ports (the flag is set for one cycle
@@ -79,7 +78,9 @@ command does not set, while its port-level check of the filter's update edge run
 every run; synthesis merges the feeders' equal run and abort registers across the
 banks into one; the clock-arrival procedure is repeated in `flow/cts_top.tcl` and
 `flow/feeder_leaves.tcl`, and the kit's Liberty list in `scripts/flat_timing.tcl` and
-`scripts/view_agreement.tcl` (the first would rerun the top's clock tree if moved); the tile's hold at FF is 6.8 ps, under the 10 ps that its
+`scripts/view_agreement.tcl` (the first would rerun the top's clock tree if moved);
+the read-back checks of the hand-off views repeat a small requirement procedure in an
+sta and an OpenROAD script; the tile's hold at FF is 7.8 ps, under the 10 ps that its
 flow aims at.
 
 ## Layout of the repository
@@ -115,4 +116,18 @@ Each stage of the flow is a make target (`make tile-place`, `make top-route`,
 `make top-gds`). A stage reruns only when the content of its inputs changes.
 `make signoff` builds both levels to GDS, runs the sign-off command on each, and
 then the bump check, the scan flush, the reset X check, the Vt mix and flat timing
-at SS and FF in both modes on the final netlists. It takes about three hours on four threads a stage and runs outside CI.
+at SS and FF in both modes on the final netlists. It took about three and a half
+hours from a clean checkout (run P10c) and runs outside CI.
+
+`make handoff` builds the hand-off views from the signed-off databases after
+`make signoff`, one folder a level in `build/handoff/tks_tile` and
+`build/handoff/tks_top`. Each holds the GDS, the LEF with its supply pins (M6 in the
+tile, M8 and M9 at the top), Liberty views at SS, TT and FF written one corner a
+session, the final netlist with and without taps, fill and decap, SPEF for each
+corner (one extraction, since the kit has one set of rules), the func and shift SDC
+as plain values, the pin-order file, setup and hold reports for each mode and corner
+(the top's also flat), the IR reports and the Vt mix. Every view is read back in the
+same target: the GDS in KLayout, the LEF and Liberty under a wrapper, and the
+netlists, SPEF and SDC in sta. `make handoff-check-fails` shows the read-back
+rejecting a LEF without supply pins and a truncated Liberty. None of these files is
+committed, and the target has run only on the P8 top and the P9a tile.
