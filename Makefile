@@ -440,9 +440,9 @@ vt-mix: vt-recovery-report
 vt-mix-fails:
 	mkdir -p build/signoff/own
 	@if $(VT_MIX) --tile tests/cases/vt_mix_low_rvt.v --top $(TOP)/final.v \
-	    --report build/signoff/own/vt_mix_fails.rpt > build/signoff/own/vt_mix_fails.log 2>&1; then \
+	    --report build/signoff/own/vt_mix_bad_netlist.rpt > build/signoff/own/vt_mix_bad_netlist.log 2>&1; then \
 	    echo "vt_mix passed a netlist with too few RVT cells"; exit 1; fi
-	grep "vt_mix: FAIL tks_tile: RVT" build/signoff/own/vt_mix_fails.log
+	grep "vt_mix: FAIL tks_tile: RVT" build/signoff/own/vt_mix_bad_netlist.log
 
 # Slack through every tile pin, read through the tile's views and flat; the
 # two must agree within 5 ps near the limit

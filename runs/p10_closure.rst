@@ -159,3 +159,46 @@ hold on the extracted clock, then routed the clock again. The die area comes fro
 floorplan, which still sizes the die from the synthesized cell area at 38% core
 utilization; the results register's own enable grew that area after the outline was
 fixed at RTL freeze.
+
+The project's own checks of the same run::
+
+   PASS  tks_tile                   FAIL  tks_top
+   PASS  top_check_bumps            PASS  top_check_bumps_fails
+   PASS  tile_scan_flush            PASS  tile_scan_flush_fails
+   PASS  top_scan_flush             PASS  tile_reset_xcheck
+   PASS  tile_reset_xcheck_fails    PASS  top_reset_xcheck
+   FAIL  vt_mix                     FAIL  vt_mix_fails
+   FAIL  flat_timing_func_SS        FAIL  flat_timing_func_FF
+   PASS  flat_timing_shift_SS       FAIL  flat_timing_shift_FF
+   signoff: 10 passed, 6 failed
+
+``vt_mix_fails`` failed on its own log: the make target wrote the bad netlist's output
+into the same file as the check that ran it, so the grep read its own output. It now
+writes a log of its own; the rejection itself was seen in that log
+(``vt_mix: FAIL tks_tile: RVT 25.0 % (min 30 %)``). ``vt_mix`` met the mix at both
+levels and failed on the named paths of the top, which lie on the misses above:
+
+.. table:: Vt mix of run P10c (final netlists, without taps, fill and decap)
+
+   ===========================  ========  ===========  ===========  ==========
+   Level                        Cells     LVT          RVT          SLVT
+   ===========================  ========  ===========  ===========  ==========
+   tks_tile                     11,573    67.0%        32.0%        1.0%
+   tks_top                      47,663    65.4%        33.0%        1.6%
+   block, 8 tiles and the top   140,247   66.5%        32.4%        1.2%
+   ===========================  ========  ===========  ===========  ==========
+
+Leakage before and after the recovery was 182.09 to 128.12 uW at SS and 20.05 to
+12.94 uW at TT in the tile, and 1,393.40 to 1,330.12 uW at SS and 840.95 to
+832.36 uW at TT in the top's own cells. At the top, "after" is the final netlist,
+after the ECO, so the named paths' slack moved with the ECO's reroute as much as with
+the recovery (merge node's compare-and-pop at SS: +1.0 ps before, -52.9 ps after;
+heap root's compare +30.5 and +35.3 ps; heap level 2's pending registers +34.4 and
++32.9 ps; threshold relay +135.8 and +82.9 ps).
+
+Flat timing read setup at -386.0 ps (SS) and -32.5 ps (FF), hold at +1.6 ps (SS) and
+-29.5 ps (FF) in functional mode, and hold at +12.6 ps (SS) and -10.8 ps (FF) in shift
+mode. Flat, the worst setup lies inside tile 6, behind its ``out_ready`` pin, where the
+detoured net's slew of 1.0 ns enters the tile; through the views the same net reads
+-230.1 ps. The worst path of each mode, corner and check is in ``p10c_paths.txt``. The
+run took 199 minutes.

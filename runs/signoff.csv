@@ -7,25 +7,25 @@ tks_tile,core_area_um2,2719.58
 tks_tile,die_area_um2,2989.72
 tks_tile,excepted_endpoints,0
 tks_tile,exceptions,1
-tks_tile,hold_slack_ns,0.006778
+tks_tile,hold_slack_ns,0.007849
 tks_tile,period_ns,0.909
-tks_tile,power_mw,1.10058
-tks_tile,setup_slack_ns,0.023602
+tks_tile,power_mw,1.09368
+tks_tile,setup_slack_ns,0.030332
 tks_tile,synth_cells,8793
 tks_tile,timed_endpoints,10838
-tks_tile,wire_length_um,51918.4
+tks_tile,wire_length_um,52003.9
 tks_top,bench_cycles,33804
 tks_top,bench_scores_per_cycle,60.58
 tks_top,bench_single_query_inserts_per_cycle,0.5
-tks_top,cell_area_um2,7060.9
-tks_top,core_area_um2,40561.6
-tks_top,die_area_um2,41574
+tks_top,cell_area_um2,7012.63
+tks_top,core_area_um2,40756.4
+tks_top,die_area_um2,41771.3
 tks_top,excepted_endpoints,0
 tks_top,exceptions,1
-tks_top,hold_slack_ns,-0.000608
+tks_top,hold_slack_ns,-0.024077
 tks_top,period_ns,0.909
-tks_top,power_mw,64.6489
-tks_top,setup_slack_ns,-0.038044
-tks_top,synth_cells,31662
-tks_top,timed_endpoints,40546
-tks_top,wire_length_um,345966
+tks_top,power_mw,64.7816
+tks_top,setup_slack_ns,-0.247293
+tks_top,synth_cells,31782
+tks_top,timed_endpoints,40544
+tks_top,wire_length_um,349577
