@@ -39,6 +39,10 @@ The main figures of the block are listed below.
    Credits per bank                     8 + BLOCK_DEPTH = 14
    ===================================  ==========================================
 
+Release 1.0 is built from commit ``89c1d58``: the tile of run P10c and the top of run
+P10d. The tile signs off, with the release bars too. The top does not, and its open
+items are those of the project's pending list.
+
 2. Function
 ===========
 

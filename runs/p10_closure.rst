@@ -202,3 +202,59 @@ mode. Flat, the worst setup lies inside tile 6, behind its ``out_ready`` pin, wh
 detoured net's slew of 1.0 ns enters the tile; through the views the same net reads
 -230.1 ps. The worst path of each mode, corner and check is in ``p10c_paths.txt``. The
 run took 199 minutes.
+
+P10d: the ECO that keeps the clock routes
+=========================================
+
+The ECO was run again on the databases of P10b, which equal those of P10c up to the
+ECO, with two changes. The clock nets whose pins the ECO does not touch keep their
+routes (1,642 nets), so the clock that the hold repair timed on the extraction stands.
+After the global route of the signal nets, design repair runs on the new routes (36
+slew and 13 capacitance misses, 102 buffers) and the repaired nets are legalized and
+routed again. The first attempt with kept clock routes stopped at the end of its
+detailed route on a strip leaf whose delay buffer the ECO had added, since the kept
+wires of that clock net no longer reached its pins::
+
+   [ERROR DRT-0206] checkConnectivity error.
+   INSTTERM: (INST/CELL/TERM/NET) feeder_leaf_delay_537971 BUFx2_ASAP7_75t_L Y feeder_leaf_delay_net_537951
+
+A clock net whose pins the ECO changes is now routed again with the signal nets. The
+detailed route then ended with no violation. The global route left 23 gcells over
+capacity, since it does not count the kept clock wires.
+
+.. table:: Top sign-off, first ECO (P10c) and the ECO that keeps the clock routes (P10d)
+
+   ======================  ==========================  ==========================
+   Figure                  P10c                        P10d
+   ======================  ==========================  ==========================
+   Setup, func, SS         -230.1 ps, 31 endpoints     -183.0 ps, 20 endpoints
+   Output setup, SS        -247.3 ps                   -204.3 ps
+   Output setup, TT        -96.2 ps                    -80.1 ps
+   Hold, FF                -24.1 ps, 360 endpoints     -7.3 ps, 102 endpoints
+   Hold, TT                -10.0 ps, 16 endpoints      met
+   Slew                    50 pins, worst 0.89 ns      7 pins, worst 0.43 ns
+   Capacitance             8 pins, worst 45.5 fF       met
+   ======================  ==========================  ==========================
+
+What is left lies in the merge band beside the east column: the merge root's
+``head_entry`` registers into ``cand_id`` and tile 7's ``scan_out[1]`` to the
+``scan_out[22]`` pin, both on nets routed round the gcells that the hold buffers
+of the merge leaf of tiles 6 and 7 fill, and the remaining hold misses on scan links
+there. Three attempts at the ECO were made in P10 (P10b's first, P10d's two); the next
+step is to lower the hold repair's demand in that corner at its cause, since the
+tiles' outputs reach merge leaf 3 with too little hold once the tiles are met to the
+register mean (for example a tile branch that is met on routed parasitics before the
+top's global route, so that the global route sees the hold buffers), and to fix the
+die outline in the floorplan settings, both of which rerun the top from synthesis.
+
+The sign-off command's verdict on P10d, whose pending list did not hold the
+port-register row yet, and on the tile and the P10c top with the release bars::
+
+   SIGNOFF FAIL tks_top (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   port_skew/func/SS/core_clk: 0.048303 ns (at most 0.04545), u_merge.g_middle[0].u_node.g_threshold[3].value[10]$_DFF_P_/CLK at 0.4801, mean 0.4318; 2 of 1279 port registers over
+   --release: SIGNOFF PASS tks_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   --release: SIGNOFF FAIL tks_top (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+P10d's figures of the top were recorded in ``runs/signoff.csv`` with ``--record``, with
+the tile's from P10c. Its flat timing, Vt mix and view agreement were not run, and
+neither was ``make handoff`` on any P10 database.

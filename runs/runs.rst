@@ -52,6 +52,9 @@ extracted. Empty cells were not measured.
    P10b  tks_top   global route        -37.4   -0.260  -37.2    0                        ``p10_closure.rst``
    P10b  tks_top   detailed route      -6.1    -0.021  -27.0              0              ``p10_closure.rst``
    P10b  tks_top   sign-off (FAIL)     -247.3          -24.1              0    7,013     ``p10_closure.rst``
+   P10c  tks_tile  sign-off (PASS)     +30.3   0.0     +7.8               0    1,839     ``p10_closure.rst``
+   P10c  tks_top   sign-off (FAIL)     -247.3  -0.407  -24.1              0    7,013     ``p10_closure.rst``
+   P10d  tks_top   sign-off (FAIL)     -204.3          -7.3               0              ``p10_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

@@ -13,14 +13,15 @@ SRAMs, the results stream and an AXI4-Lite register file.
 ## Status
 
 Release 1.0 of the block is not signed off. The sorter tile signs off
-(`SIGNOFF PASS tks_tile`, run P10c, from a clean checkout). The top level does not:
-its last sign-off (run P10c) passed 22 checks and failed slack, electrical and the
-die-area goal, all listed in `signoff/pending` with their figures and causes. Its
-power grid, clock skew at the port registers, gate-level runs, DRC and LVS pass.
-The RTL is frozen (specification, section 10). Figures come from the runs named in
-`runs/runs.rst`, made at commit `67d94ad` (P10c, `make signoff` from a clean checkout
-started at `104746c`; see its record), or earlier where named. Figures of the top rest
-on the SRAMs' typical-only Liberty and are estimates.
+(`SIGNOFF PASS tks_tile`, run P10c, `make signoff` from a clean checkout, and with
+`--release`). The top level does not: its best routed database (run P10d, the ECO of
+this commit on the databases of P10c) passed 25 checks of its sign-off and failed
+slack, electrical, port-register skew and the die-area goal, each listed in
+`signoff/pending` with its figure and cause. Its power grid, gate-level runs, DRC,
+LVS, scan flush and reset X check pass. The RTL is frozen (specification, section
+10). Figures come from the runs named in `runs/runs.rst`: P10c ran at commit
+`67d94ad` (started at `104746c`, see its record), P10d at `89c1d58`. Figures of the
+top rest on the SRAMs' typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,16 +35,17 @@ on the SRAMs' typical-only Liberty and are estimates.
 | Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c |
 | Tile DRC and router markers | none | pass, 0 | run P10c |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | run P10c, final netlist |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, goals | run P10c |
-| Top setup, routed, func | met | -230.1 ps (SS), -26.8 ps (TT), +39.3 ps (FF) | run P10c |
-| Top output setup, func | met | -247.3 ps (SS), -96.2 ps (TT), -18.7 ps (FF), at `scan_out[22]` | run P10c |
-| Top hold, routed | met | +1.6 ps (SS), -10.0 ps (TT), -24.1 ps (FF) | run P10c |
-| Top slew and capacitance | Liberty's limits | 50 pins over slew, 8 over capacitance | run P10c |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 passed, clocks failed, slack, electrical and goals open | run P10d; P10c failed slack, electrical, goals |
+| Top setup, routed, func | met | -183.0 ps (SS), met at TT and FF | run P10d (P10c: -230.1 ps) |
+| Top output setup, func | met | -204.3 ps (SS), -80.1 ps (TT), at `scan_out[22]` | run P10d (P10c: -247.3 ps) |
+| Top hold, routed | met | -7.3 ps (FF), met at SS and TT | run P10d (P10c: -24.1 ps) |
+| Top slew and capacitance | Liberty's limits | 7 pins over slew (0.43 ns), capacitance met | run P10d (P10c: 50 and 8) |
 | Top static IR drop | 2.0% | 1.34% (VDD), 1.85% (VSS) | run P10c |
-| Port register skew | 45.5 ps | 44.1 ps (SS), 36.9 ps (TT), 38.9 ps (FF) | run P10c |
+| Flat timing, func | met at SS and FF | setup -386.0 ps (SS), hold -29.5 ps (FF) | run P10c |
+| Port register skew | 45.5 ps | 48.3 ps (SS, 2 registers) | run P10d (P10c: 44.1 ps, met) |
 | core_clk to cfg_clk skew at the crossing registers | stated | 7.9 ps (SS), 13.3 ps (FF), after the tree | run P10a |
-| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P10c |
-| Gate-level simulation | both levels | pass | run P10c |
+| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | runs P10c and P10d |
+| Gate-level simulation | both levels | pass | runs P10c and P10d |
 | Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P10c |
 | Die outline | at most 41,574 um2 | 354.024 x 117.990 um (41,771 um2) | run P10c, locked goal |
 | Top power, sustained workload | | 64.8 mW | run P10c |
@@ -63,12 +65,15 @@ What P10 changed, with the run record `runs/p10_closure.rst`:
 - `make handoff` builds the hand-off views (see Use).
 
 Open, each in `signoff/pending` with its figure: the top's setup, output setup and
-hold, and its slew and capacitance, all on nets and scan links that the ECO's full
-reroute detoured or whose capture clock it moved; the die outline, which the
-floorplan still derives from the cell area; the SRAM power that the locked limits use
-for the drop (8.05 mW an SRAM against the requirements' 2 mW); flat timing and the
-view agreement on the routed P10 top. The ECO at this commit keeps the clock routes
-and repairs design on its own routes; it was not part of P10c.
+hold, and its slew, on nets and scan links routed round the corner of the merge band
+beside the east column that the ECO's 736 hold buffers for merge leaf 3 fill; the
+port-register skew of two threshold registers of one merge node (48.3 ps in P10d,
+met in P10c); the die outline, which the floorplan still derives from the cell area;
+the SRAM power that the locked limits use for the drop (8.05 mW an SRAM against the
+requirements' 2 mW); flat timing, which follows the top's misses; the view agreement
+on the routed P10 top. The next step, which reruns the top from synthesis, is to meet
+the tile branch on routed parasitics before the top's global route and to fix the
+outline.
 
 Known weaknesses: the relay's reset value of query 3's run flag is a surviving
 mutant, which the bench cannot reach from the ports (the flag is set for one cycle
