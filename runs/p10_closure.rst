@@ -256,5 +256,18 @@ port-register row yet, and on the tile and the P10c top with the release bars::
    --release: SIGNOFF FAIL tks_top (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
 
 P10d's figures of the top were recorded in ``runs/signoff.csv`` with ``--record``, with
-the tile's from P10c. Its flat timing, Vt mix and view agreement were not run, and
-neither was ``make handoff`` on any P10 database.
+the tile's from P10c. Flat timing of P10d (``make flat-timing`` on both levels'
+sign-off outputs) read setup -203.1 ps at SS and +5.7 ps at FF, hold +5.5 ps at SS and
+-8.5 ps at FF in functional mode, and hold +14.8 ps at SS and -5.6 ps at FF in shift
+mode. ``make vt-mix`` on P10d met the mix at both levels (tile 32.0% RVT and 1.0%
+SLVT, top 33.0% and 1.6%, block 32.4% and 1.2%) and failed on two named paths' hold at
+FF, the merge node's compare-and-pop (-2.9 ps) and the threshold relay (-1.4 ps),
+which are among the top's hold misses. Their setup after the recovery and the ECO:
+compare-and-pop +30.9 ps, heap root's compare +28.5 ps, heap level 2's pending
+registers +32.5 ps, threshold relay +96.6 ps, all at SS. The top's leakage went from
+1,393.40 to 1,332.39 uW at SS and from 840.95 to 832.56 uW at TT. Its view agreement
+was not run, and neither was ``make handoff`` on any P10 database.
+
+The check in ``scripts/signoff.sh`` that passes a sign-off run only on its PASS
+verdict was run once against a stand-in command that prints ``SIGNOFF OPEN`` and exits
+0: it failed (status 1), and passed on a stand-in that prints ``SIGNOFF PASS``.

@@ -41,13 +41,15 @@ top rest on the SRAMs' typical-only Liberty and are estimates.
 | Top hold, routed | met | -7.3 ps (FF), met at SS and TT | run P10d (P10c: -24.1 ps) |
 | Top slew and capacitance | Liberty's limits | 7 pins over slew (0.43 ns), capacitance met | run P10d (P10c: 50 and 8) |
 | Top static IR drop | 2.0% | 1.34% (VDD), 1.85% (VSS) | run P10c |
-| Flat timing, func | met at SS and FF | setup -386.0 ps (SS), hold -29.5 ps (FF) | run P10c |
+| Flat timing | met at SS and FF | setup -203.1 ps (SS), +5.7 ps (FF); hold -8.5 ps (FF func), -5.6 ps (FF shift) | run P10d (P10c: -386.0 and -29.5 ps) |
 | Port register skew | 45.5 ps | 48.3 ps (SS, 2 registers) | run P10d (P10c: 44.1 ps, met) |
 | core_clk to cfg_clk skew at the crossing registers | stated | 7.9 ps (SS), 13.3 ps (FF), after the tree | run P10a |
 | Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | runs P10c and P10d |
 | Gate-level simulation | both levels | pass | runs P10c and P10d |
 | Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P10c |
 | Die outline | at most 41,574 um2 | 354.024 x 117.990 um (41,771 um2) | run P10c, locked goal |
+| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 33.0% RVT (block 1.2%, 32.4%) | run P10d, final netlist |
+| Named paths after Vt recovery | met | setup met (merge compare-and-pop +30.9 ps at SS); hold -2.9 ps and -1.4 ps at FF | `make vt-mix`, run P10d |
 | Top power, sustained workload | | 64.8 mW | run P10c |
 
 What P10 changed, with the run record `runs/p10_closure.rst`:
