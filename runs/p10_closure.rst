@@ -248,12 +248,16 @@ top's global route, so that the global route sees the hold buffers), and to fix 
 die outline in the floorplan settings, both of which rerun the top from synthesis.
 
 The sign-off command's verdict on P10d, whose pending list did not hold the
-port-register row yet, and on the tile and the P10c top with the release bars::
+port-register row yet, and on the tile and the P10c top with the release bars (P10c's checkout)::
 
    SIGNOFF FAIL tks_top (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
    port_skew/func/SS/core_clk: 0.048303 ns (at most 0.04545), u_merge.g_middle[0].u_node.g_threshold[3].value[10]$_DFF_P_/CLK at 0.4801, mean 0.4318; 2 of 1279 port registers over
    --release: SIGNOFF PASS tks_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    --release: SIGNOFF FAIL tks_top (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and on the P10d top with the release bars, which holds the release's figures::
+
+   --release: SIGNOFF FAIL tks_top (not signed off): 26 passed; failed: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
 
 P10d's figures of the top were recorded in ``runs/signoff.csv`` with ``--record``, with
 the tile's from P10c. Flat timing of P10d (``make flat-timing`` on both levels'

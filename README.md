@@ -35,7 +35,7 @@ top rest on the SRAMs' typical-only Liberty and are estimates.
 | Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c |
 | Tile DRC and router markers | none | pass, 0 | run P10c |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | run P10c, final netlist |
-| Top sign-off | SIGNOFF PASS | FAIL: 25 passed, clocks failed, slack, electrical and goals open | run P10d; P10c failed slack, electrical, goals |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 passed, clocks failed, slack, electrical and goals open; with `--release` FAIL, 26 passed | run P10d; P10c failed slack, electrical, goals |
 | Top setup, routed, func | met | -183.0 ps (SS), met at TT and FF | run P10d (P10c: -230.1 ps) |
 | Top output setup, func | met | -204.3 ps (SS), -80.1 ps (TT), at `scan_out[22]` | run P10d (P10c: -247.3 ps) |
 | Top hold, routed | met | -7.3 ps (FF), met at SS and TT | run P10d (P10c: -24.1 ps) |
