@@ -90,18 +90,66 @@ close $file
 # registers may lie off it.
 set feeder_clock_lead 20.0
 balance_feeder_leaves $build/reports/15_feeder_leaves.rpt 0 $feeder_clock_lead
+
+# ---------------------------------------------------------------- hold buffers
+# The tile's view has one clock-to-output table, from the late analysis, and
+# flat timing read hold at the tiles' outputs up to 12 ps below the view
+# (section 9.4 of the specification). Hold is therefore judged with the
+# tiles' arcs 4% earlier than the SDC's early derate.
+set tiles [get_cells -hierarchical -filter "ref_name == $tile_master"]
+
+# The clock tree stage repaired hold on placement parasitics and on the clock
+# before the steps above moved the tiles and the strip. On the extracted
+# database of run P10d, 9,666 hold buffers stood in the top, and about half
+# of them lay on paths with more hold slack than a buffer's delay over the
+# margin (the strip's bank inputs kept up to 37 ps behind four buffers). They
+# crowd the strip and the merge band, where the ECO's own buffers then
+# overflowed the global route. A hold buffer is taken out when the worst hold
+# slack through its output, less the bound on one buffer's delay, stays at
+# the ECO's hold margin; slack is read again after each
+# removal, so that removals along one chain add up. Taking a buffer out only
+# shortens paths, so setup cannot lose by it.
+proc remove_surplus_hold_buffers {keep bound} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+            lappend candidates [$inst getName]
+        }
+    }
+    set removed 0
+    foreach name $candidates {
+        set pin [get_pins -quiet $name/Y]
+        if {$pin eq ""} {
+            error "hold buffer $name has no output pin Y"
+        }
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack - $bound < $keep} continue
+        remove_buffers [get_cells $name]
+        incr removed
+    }
+    return [list [llength $candidates] $removed]
+}
+set_timing_derate -early -cell_delay 0.91 $tiles
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [remove_surplus_hold_buffers $eco_hold_margin $hold_buffer_bound] hold_buffers surplus
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_timing_derate -early -cell_delay 0.95 $tiles
+set file [open $report a]
+puts $file [format "\n%-40s %10d" "hold buffers before" $hold_buffers]
+puts $file [format "%-40s %10d" "hold buffers taken out as surplus" $surplus]
+puts $file [format "%-40s %10.1f ps" "worst hold, tiles' arcs 4% early, before" $hold_before]
+puts $file [format "%-40s %10.1f ps" "worst hold, tiles' arcs 4% early, after" $hold_after]
+close $file
+
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
-# The tile's view has one clock-to-output table, from the late analysis, and
-# flat timing read hold at the tiles' outputs up to 12 ps below the view
-# (section 9.4 of the specification). Hold repair therefore takes the tiles'
-# arcs 4% earlier than the SDC's early derate.
-set tiles [get_cells -hierarchical -filter "ref_name == $tile_master"]
 set_timing_derate -early -cell_delay 0.91 $tiles
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_timing_derate -early -cell_delay 0.95 $tiles
+report_functional $report "After the ECO's repair, extracted parasitics and estimates on new nets"
 
 proc legalize_changed {} {
     global master_before
@@ -181,6 +229,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 legalize_changed
 eco_global_route 2
+estimate_parasitics -global_routing
+report_functional $report "After the ECO's global route, global-route parasitics"
 set file [open $report a]
 puts $file [format "%-40s %10d" "clock nets that keep their routes" $kept_clock_nets]
 close $file

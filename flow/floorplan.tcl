@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 }
 
 # Core outline
+# A level whose outline was fixed at RTL freeze gives it as die_outline, and
+# its core is the die less the margins; the utilization that the netlist
+# reaches in it is reported. Otherwise the core is sized from the cell area.
 # Width steps by 0.108 um, a whole number of sites and of M1 tracks, and height
 # by the 0.27 um row. Taps count toward utilization: an end cap at each end of
 # a row, and inner taps in a checkerboard at the tap distance.
@@ -60,6 +63,26 @@ set die_height   [expr {$core_height + 2 * $core_margin}]
 if {[info exists die_aspect]} {
     set die_width  [expr {0.108 * ceil($die_aspect * $die_height / 0.108 - 1e-6)}]
     set core_width [expr {$die_width - 2 * $core_margin}]
+}
+
+# A fixed outline replaces the sized one. Its core must be whole sites and
+# rows, and the netlist must fit it within the utilization limit.
+if {[info exists die_outline]} {
+    lassign $die_outline die_width die_height
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    foreach {size step} [list $core_width 0.108 $core_height 0.270] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} {
+            error "the fixed outline's core side of $size um is not a multiple of $step um"
+        }
+    }
+    set rows [expr {round($core_height / 0.270)}]
+    set taps [expr {$rows * (2 + (ceil($core_width / $tap_distance) - 1) / 2.0)}]
+    set fixed_utilization [expr {($cell_area + $scan_area + $taps * $tap_area) / ($core_width * $core_height - $macro_area)}]
+    if {$fixed_utilization > $utilization_limit} {
+        error [format "the netlist fills %.1f%% of the fixed outline's free core, over the limit of %.0f%%" \
+                   [expr {100 * $fixed_utilization}] [expr {100 * $utilization_limit}]]
+    }
 }
 
 initialize_floorplan \

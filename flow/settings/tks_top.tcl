@@ -77,7 +77,11 @@ foreach master $sram_masters {
 # the macro halos and the rows cut beside the tiles take about a third of
 # that free area. At 45% the east column, which holds the heap, filled to
 # about 90%.
+# The outline was fixed at RTL freeze from that sizing (specification,
+# section 9.2) and is given as it stands: sized afresh, the results
+# register's own enable grew it to 354.024 x 117.990 um (runs P10c, P10d).
 set core_utilization      0.38
+set die_outline           {353.160 117.720}
 set core_aspect           [expr {1.0 / 3.0}]
 set die_aspect            3.0
 set core_margin           1.08
@@ -161,6 +165,15 @@ set clock_delay_step      15
 # 10 ps over it, as in the tile, took more than 7,900 buffers here.
 set setup_margin          5
 set hold_margin           2
+
+# The ECO repairs hold on the extracted database, and its own reroute then
+# cost up to 9.3 ps: it repaired to 2 ps and sign-off read -7.3 ps at FF
+# (run P10d). Its margin is 10 ps. A hold buffer (BUFx2, R) delayed 11.7 to
+# 12.8 ps at FF on a bank input's chain in run P10d; the ECO takes surplus
+# hold buffers out against a bound of 16 ps a buffer, which leaves room for
+# its wire.
+set eco_hold_margin       10
+set hold_buffer_bound     16
 set hold_buffer_percent   40
 set repair_passes         200
 
