@@ -7,9 +7,31 @@ set ::clock_tree_built 1
 read_stage 14_vt $corners
 source $platform/setRC.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+# Placement estimates first, so that the nets which the repairs below create
+# or change are estimated from their placement; every other net takes the
+# extraction. With the extraction alone the new nets had no wire, and the
+# strip's leaf nets that the ECO changes read early: hold at the bank inputs
+# into the strip, repaired to 10 ps, read -3.9 ps at FF at sign-off (run E2).
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build/13_final.spef
 }
+
+# ---------------------------------------------------------------- parameters
+# The stage's own parameters, which no earlier stage reads.
+# Port registers may lie 45.5 ps off the register mean (5% of the period);
+# a delay buffer of the register tree is taken out where the registers below
+# it arrive more than late_register_bound ps late on the extraction.
+set late_register_bound   40
+# The nets whose pins change are routed again, and so are the signal nets,
+# up to a span of eco_halo_net_span um, of every instance within
+# eco_route_halo um of an added, resized or moved one, so that pins beside
+# new cells keep access points. Where the detailed router still finds a pin
+# without one, it tries again with that pin's nets and its neighbours' short
+# nets rerouted, up to eco_route_attempts attempts.
+set eco_route_halo        0.5
+set eco_halo_net_span     15
+set eco_route_attempts    8
 
 set block  [ord::get_db_block]
 set report $build/reports/15_eco.rpt
@@ -45,6 +67,7 @@ set shapes_before [net_shapes]
 remove_fillers
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+    set location_before([$inst getName]) [$inst getLocation]
 }
 
 # ---------------------------------------------------------------- clock
@@ -65,6 +88,57 @@ proc tile_offset {} {
     sta::worst_slack_cmd max
     expr {[mean_arrival $core_registers SS] - [mean_arrival $tile_clock_pins SS] - $tile_latency(SS)}
 }
+# The tree builder balanced the register tree on placement parasitics, with
+# delay buffers (delaybuf_*) in its branches. Extracted, one branch came late:
+# in run E1 the 75 registers below delaybuf_17 arrived 47.6 to 55.1 ps after
+# the register mean at SS, among them threshold registers of merge node
+# g_middle[0] on port paths (limit 45.5 ps), and the buffer gave 26.6 ps of
+# that. A delay buffer is taken out where every register below it arrives
+# after the mean by at least the buffer's own delay, so that none comes
+# ahead of the mean for it, and the latest by more than late_register_bound.
+proc remove_late_delay_buffers {registers bound} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} { lappend names [$inst getName] }
+    }
+    set removed {}
+    foreach name $names {
+        set buffer [$block findInst $name]
+        sta::worst_slack_cmd max
+        set pins [leaf_registers $buffer]
+        if {![llength $pins]} continue
+        set mean  [mean_arrival $registers SS]
+        set times {}
+        foreach pin $pins { lappend times [expr {[mean_arrival [list $pin] SS] - $mean}] }
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest   [tcl::mathfunc::max {*}$times]
+        set delay    [expr {[mean_arrival [get_pins $name/Y] SS] - [mean_arrival [get_pins $name/A] SS]}]
+        if {$latest <= $bound || $earliest < $delay} continue
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        set loads  {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        lappend removed [format "%-28s %5d registers, %6.1f to %6.1f ps late, buffer %5.1f ps" \
+                             $name [llength $pins] $earliest $latest $delay]
+    }
+    return $removed
+}
+set late_buffers [remove_late_delay_buffers $core_registers $late_register_bound]
+set file [open $report a]
+puts $file "\nDelay buffers of the register tree taken out, SS"
+foreach line $late_buffers { puts $file "  $line" }
+puts $file [format "%-40s %10d" "delay buffers taken out" [llength $late_buffers]]
+close $file
+
 set tile_offset_before [tile_offset]
 set tile_delays 0
 while {[tile_offset] > $clock_delay_step / 2.0 && $tile_delays < 6} {
@@ -170,33 +244,140 @@ proc legalize_changed {} {
 }
 legalize_changed
 
-# Nets whose pins changed or moved are counted for the report
+# ---------------------------------------------------------------- nets to route
+# Routed again as a whole, the design lost what its own route had won: in run
+# E1 (this ECO on P10d's databases, every signal wire destroyed) the global
+# route ended with no overflow, yet the merge root's compare into its output
+# gate read -197.7 ps at SS where the route before the ECO had +32.1 ps, its
+# last net at 26.4 fF for 12.9, since the global router does not count the
+# wires that the kept clock nets hold and the detailed router then detours
+# round them. Every net whose pins are unchanged now keeps its route. Routed
+# again are the nets whose pins changed or moved, and the short signal nets
+# of every instance within eco_route_halo of an added, resized or moved one:
+# run P8's ECO, which routed only the changed nets, stopped on untouched pins
+# beside new cells that had no access point left (DRT-1231).
 set shapes_after [net_shapes]
 set changed 0
+set reroute [dict create]
 dict for {name pins} $shapes_after {
     if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
         incr changed
+        dict set reroute $name 1
     }
 }
-# The router keeps a net that has wires as it is, so every signal wire is
-# destroyed first and the signal nets are routed globally and in detail again.
-# Routed again only on the changed nets, the detailed router had stopped on
-# pins of untouched cells that had no access point left (DRT-1231). The clock
-# nets keep their routes, so that the clock delays that the hold repair above
-# read from the extraction stand: rerouted too, they moved the capture clock
-# of scan links by up to 24 ps at FF (run P10b, 360 hold misses at sign-off).
-# A clock net whose pins the clock steps above changed is routed again, since
-# its old wires no longer reach them (DRT-0206 at a strip leaf's delay buffer).
-set kept_clock_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {[$net getSigType] eq "CLOCK" && [dict exists $shapes_before $name]
-        && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
-        incr kept_clock_nets
-        continue
+
+# Instances by bins of 2 um, to find each changed instance's neighbours
+proc instance_bins {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set step  [expr {2 * $dbu}]
+    set bins  [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / $step}]} {$i <= [$box xMax] / $step} {incr i} {
+            for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
+                dict lappend bins "$i $j" $inst
+            }
+        }
     }
-    odb::dbWire_destroy [$net getWire]
+    return $bins
+}
+proc neighbours {inst bins halo} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set step  [expr {2 * $dbu}]
+    set grow  [expr {round($halo * $dbu)}]
+    set box   [$inst getBBox]
+    set x0 [expr {[$box xMin] - $grow}]
+    set y0 [expr {[$box yMin] - $grow}]
+    set x1 [expr {[$box xMax] + $grow}]
+    set y1 [expr {[$box yMax] + $grow}]
+    set found {}
+    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+        for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+            if {![dict exists $bins "$i $j"]} continue
+            foreach other [dict get $bins "$i $j"] {
+                set b [$other getBBox]
+                if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+                lappend found $other
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+# Signal nets of instances whose pins span at most span um (half the
+# perimeter of their box), into the set of nets to route. Longer nets keep
+# their routes: in run E2, which rerouted every net of a neighbour, the merge
+# root's 16 nets into the cand registers, 40 to 73 um long, came back 185 um
+# longer round the merge band's north-east corner, with up to 0.89 ns of
+# slew, and were the only nets that grew by more than half and 20 um.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
+}
+proc add_signal_nets {insts {span 1e9}} {
+    upvar reroute reroute
+    foreach inst $insts {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[dict exists $reroute [$net getName]]} continue
+            if {[net_span $net] > $span} continue
+            dict set reroute [$net getName] 1
+        }
+    }
+}
+
+set bins [instance_bins]
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
+        || $location_before($name) ne [$inst getLocation]} {
+        lappend changed_insts $inst
+    }
+}
+foreach inst $changed_insts {
+    add_signal_nets [neighbours $inst $bins $eco_route_halo] $eco_halo_net_span
+}
+
+# A clock net whose pins the clock steps above changed is routed again, since
+# its old wires no longer reach them (DRT-0206 at a strip leaf's delay
+# buffer); the others keep their routes, so that the clock delays that the
+# hold repair read from the extraction stand (rerouted, they moved the
+# capture clock of scan links by up to 24 ps at FF, run P10b).
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    return $count
+}
+set rerouted [destroy_wires [dict keys $reroute]]
+set kept 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr kept }
 }
 
 # A few gcells may stay over capacity, which the detailed router resolves: run
@@ -204,7 +385,7 @@ foreach net [$block getNets] {
 # merge band beside the east column (GRT-0116). The count is reported, and
 # the detailed route below must still end with no violation.
 proc eco_global_route {round} {
-    global build report route_layers layer_adjustment
+    global build report
     set congestion $build/reports/15_eco_congestion_$round.rpt
     file delete $congestion
     global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
@@ -220,30 +401,55 @@ proc eco_global_route {round} {
 }
 set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
 eco_global_route 1
-
-# Nets that the route detoured round that overflow came back with up to
-# 0.89 ns of slew and 45 fF (run P10b, merge root to cand_id and cand_score),
-# so design repair runs on the new routes, and the repaired nets are legalized
-# and routed again.
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-legalize_changed
-eco_global_route 2
-estimate_parasitics -global_routing
-report_functional $report "After the ECO's global route, global-route parasitics"
 set file [open $report a]
-puts $file [format "%-40s %10d" "clock nets that keep their routes" $kept_clock_nets]
+puts $file [format "%-40s %10d" "instances added, resized or moved" [llength $changed_insts]]
+puts $file [format "%-40s %10d" "nets routed again" $rerouted]
+puts $file [format "%-40s %10d" "nets that keep their routes" $kept]
 close $file
 
 # ---------------------------------------------------------------- route
+# The detailed router keeps the nets that have wires. Where it still finds a
+# pin with no access point (DRT-1231), the nets of that pin's instance and of
+# its neighbours are routed again too, and the route is tried again.
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies
-detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $build/reports/15_eco_drc.rpt \
-    -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -droute_end_iter $route_end_iteration \
+            -output_drc $build/reports/15_eco_drc.rpt \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt >= $eco_route_attempts} {
+        error "the ECO's detailed route stopped on attempt $attempt: $message"
+    }
+    # The log names the pin as the database does, brackets escaped
+    set insts {}
+    foreach {line pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "the ECO's detailed route stopped on pin $pin, whose instance is not in the design"
+        }
+        lappend insts $inst
+    }
+    set reroute [dict create]
+    foreach inst $insts {
+        add_signal_nets [list $inst]
+        add_signal_nets [neighbours $inst $bins $eco_route_halo] $eco_halo_net_span
+    }
+    set count [destroy_wires [dict keys $reroute]]
+    set file [open $report a]
+    puts $file [format "%-40s %10d" "route attempt $attempt, pins without access" [expr {[llength $pins] / 2}]]
+    puts $file [format "%-40s %10d" "  nets routed again besides" $count]
+    close $file
+    eco_global_route [expr {$attempt + 1}]
+}
 
 set markers [detailed_route_num_drvs]
 if {$markers} {
