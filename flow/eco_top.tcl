@@ -7,12 +7,6 @@ set ::clock_tree_built 1
 read_stage 14_vt $corners
 source $platform/setRC.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
-# Placement estimates first, so that the nets which the repairs below create
-# or change are estimated from their placement; every other net takes the
-# extraction. With the extraction alone the new nets had no wire, and the
-# strip's leaf nets that the ECO changes read early: hold at the bank inputs
-# into the strip, repaired to 10 ps, read -3.9 ps at FF at sign-off (run E2).
-estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build/13_final.spef
 }
