@@ -144,6 +144,16 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none \
     -dont_use_dummy_load
+
+# The builder's branch points follow the outline: at the fixed outline of
+# run P11e it put clkbuf_3_6_0_core_clk_regs in the merge band at (238, 107),
+# 50 to 90 um from the 13 leaves in the east column that it drives, and that
+# net came back from routing at 306 um with 530 ps of slew at the leaves,
+# which put the top at -141.6 ps of setup and -150.2 ps of hold before its
+# ECO. No clock net of run P10 was longer than 189 um once routed, so clock
+# nets are repeated beyond 200 um.
+set clock_max_wire_length 200
+repair_clock_nets -max_wire_length $clock_max_wire_length
 estimate_parasitics -placement
 
 set core_registers [register_clock_pins core_clk]
