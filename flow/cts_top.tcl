@@ -150,8 +150,37 @@ clock_tree_synthesis \
 # 50 to 90 um from the 13 leaves in the east column that it drives, and that
 # net came back from routing at 306 um with 530 ps of slew at the leaves,
 # which put the top at -141.6 ps of setup and -150.2 ps of hold before its
-# ECO. No clock net of run P10 was longer than 189 um once routed, so clock
-# nets are repeated beyond 200 um.
+# ECO. A tree buffer that stands more than clock_buffer_reach um outside the
+# box of its loads moves to their centroid, so that the long wire is its
+# input, with one load, rather than its output with many; legalization
+# follows below. No clock net of run P10 was longer than 189 um once routed,
+# and clock nets beyond 200 um are repeated.
+set clock_buffer_reach    20
+set moved_clock_buffers   {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    lassign [$inst getLocation] x y
+    set reach [expr {round($clock_buffer_reach * $dbu)}]
+    set outside [expr {max([tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs], 0)
+                       + max([tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys], 0)}]
+    if {$outside <= $reach} continue
+    set cx [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set cy [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    $inst setLocation $cx $cy
+    lappend moved_clock_buffers [format "%s from (%.1f, %.1f) to (%.1f, %.1f), %d loads" [$inst getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [llength $xs]]
+}
 set clock_max_wire_length 200
 repair_clock_nets -max_wire_length $clock_max_wire_length
 estimate_parasitics -placement
@@ -326,6 +355,8 @@ foreach corner $corners {
     puts $file [format "%-40s %10.1f ps" "tile insertion at $corner" $tile_latency($corner)]
 }
 puts $file [format "%-40s %10.1f ps" "tile offset before delay, SS" $offset]
+puts $file [format "%-40s %10d" "tree buffers moved to their loads" [llength $moved_clock_buffers]]
+foreach line $moved_clock_buffers { puts $file "  $line" }
 close $file
 
 # Two rounds, the second after legalization has moved the new buffers
