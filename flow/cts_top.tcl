@@ -150,12 +150,14 @@ clock_tree_synthesis \
 # 50 to 90 um from the 13 leaves in the east column that it drives, and that
 # net came back from routing at 306 um with 530 ps of slew at the leaves,
 # which put the top at -141.6 ps of setup and -150.2 ps of hold before its
-# ECO. A tree buffer that stands more than clock_buffer_reach um outside the
-# box of its loads moves to their centroid, so that the long wire is its
-# input, with one load, rather than its output with many; legalization
-# follows below. No clock net of run P10 was longer than 189 um once routed,
+# ECO. A tree buffer with clock_buffer_loads loads or more that stands more
+# than clock_buffer_reach um outside the box of its loads moves to their
+# centroid, so that the long wire is its input, with one load, rather than
+# its output with many; legalization follows below. The H-tree's own nodes,
+# with two loads each, stand between their halves by design and stay. No clock net of run P10 was longer than 189 um once routed,
 # and clock nets beyond 200 um are repeated.
 set clock_buffer_reach    20
+set clock_buffer_loads    4
 set moved_clock_buffers   {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
@@ -169,7 +171,7 @@ foreach inst [$block getInsts] {
         lappend xs $x
         lappend ys $y
     }
-    if {[llength $xs] < 2} continue
+    if {[llength $xs] < $clock_buffer_loads} continue
     lassign [$inst getLocation] x y
     set reach [expr {round($clock_buffer_reach * $dbu)}]
     set outside [expr {max([tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs], 0)
