@@ -20,12 +20,17 @@ set late_register_bound   40
 # The nets whose pins change are routed again, and so are the signal nets,
 # up to a span of eco_halo_net_span um, of every instance within
 # eco_route_halo um of an added, resized or moved one, so that pins beside
-# new cells keep access points. Where the detailed router still finds a pin
-# without one, it tries again with that pin's nets and its neighbours' short
-# nets rerouted, up to eco_route_attempts attempts.
+# new cells keep access points.
 set eco_route_halo        0.5
 set eco_halo_net_span     15
-set eco_route_attempts    8
+# In run P11f the router stopped on a new pin without access in each of its
+# first attempts, some in its second pass, about 8 minutes an attempt. A retry
+# reroutes every net of the instances within eco_retry_halo um of the pin;
+# after eco_local_attempts attempts every signal net is routed again, the
+# unchanged clock nets kept, as in run P11a, whose route ended clean.
+set eco_retry_halo        2.0
+set eco_local_attempts    3
+set eco_route_attempts    5
 
 set block  [ord::get_db_block]
 set report $build/reports/15_eco.rpt
@@ -433,9 +438,18 @@ for {set attempt 1} {1} {incr attempt} {
         lappend insts $inst
     }
     set reroute [dict create]
-    foreach inst $insts {
-        add_signal_nets [list $inst]
-        add_signal_nets [neighbours $inst $bins $eco_route_halo] $eco_halo_net_span
+    if {$attempt < $eco_local_attempts} {
+        foreach inst $insts {
+            add_signal_nets [list $inst]
+            add_signal_nets [neighbours $inst $bins $eco_retry_halo]
+        }
+    } else {
+        # The last resort is the route of run P11a: every signal net again,
+        # the unchanged clock nets kept
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set reroute [$net getName] 1
+        }
     }
     set count [destroy_wires [dict keys $reroute]]
     set file [open $report a]
