@@ -17,20 +17,6 @@ foreach corner $corners {
 # a delay buffer of the register tree is taken out where the registers below
 # it arrive more than late_register_bound ps late on the extraction.
 set late_register_bound   40
-# The nets whose pins change are routed again, and so are the signal nets,
-# up to a span of eco_halo_net_span um, of every instance within
-# eco_route_halo um of an added, resized or moved one, so that pins beside
-# new cells keep access points.
-set eco_route_halo        0.5
-set eco_halo_net_span     15
-# In run P11f the router stopped on a new pin without access in each of its
-# first attempts, some in its second pass, about 8 minutes an attempt. A retry
-# reroutes every net of the instances within eco_retry_halo um of the pin;
-# after eco_local_attempts attempts every signal net is routed again, the
-# unchanged clock nets kept, as in run P11a, whose route ended clean.
-set eco_retry_halo        2.0
-set eco_local_attempts    3
-set eco_route_attempts    5
 
 set block  [ord::get_db_block]
 set report $build/reports/15_eco.rpt
@@ -66,7 +52,6 @@ set shapes_before [net_shapes]
 remove_fillers
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
-    set location_before([$inst getName]) [$inst getLocation]
 }
 
 # ---------------------------------------------------------------- clock
@@ -89,8 +74,8 @@ proc tile_offset {} {
 }
 # The tree builder balanced the register tree on placement parasitics, with
 # delay buffers (delaybuf_*) in its branches. Extracted, one branch came late:
-# in run E1 the 75 registers below delaybuf_17 arrived 47.6 to 55.1 ps after
-# the register mean at SS, among them threshold registers of merge node
+# on run P10b's extraction the 75 registers below delaybuf_17 arrived 50.6 to
+# 58.0 ps after the register mean at SS (ECO report of run P11c), among them threshold registers of merge node
 # g_middle[0] on port paths (limit 45.5 ps), and the buffer gave 26.6 ps of
 # that. A delay buffer is taken out where every register below it arrives
 # after the mean by at least the buffer's own delay, so that none comes
@@ -243,140 +228,40 @@ proc legalize_changed {} {
 }
 legalize_changed
 
-# ---------------------------------------------------------------- nets to route
-# Routed again as a whole, the design lost what its own route had won: in run
-# E1 (this ECO on P10d's databases, every signal wire destroyed) the global
-# route ended with no overflow, yet the merge root's compare into its output
-# gate read -197.7 ps at SS where the route before the ECO had +32.1 ps, its
-# last net at 26.4 fF for 12.9, since the global router does not count the
-# wires that the kept clock nets hold and the detailed router then detours
-# round them. Every net whose pins are unchanged now keeps its route. Routed
-# again are the nets whose pins changed or moved, and the short signal nets
-# of every instance within eco_route_halo of an added, resized or moved one:
-# run P8's ECO, which routed only the changed nets, stopped on untouched pins
-# beside new cells that had no access point left (DRT-1231).
+# Nets whose pins changed or moved are counted for the report
 set shapes_after [net_shapes]
 set changed 0
-set reroute [dict create]
 dict for {name pins} $shapes_after {
     if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
         incr changed
-        dict set reroute $name 1
     }
 }
-
-# Instances by bins of 2 um, to find each changed instance's neighbours
-proc instance_bins {} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set step  [expr {2 * $dbu}]
-    set bins  [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set i [expr {[$box xMin] / $step}]} {$i <= [$box xMax] / $step} {incr i} {
-            for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
-                dict lappend bins "$i $j" $inst
-            }
-        }
-    }
-    return $bins
-}
-proc neighbours {inst bins halo} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set step  [expr {2 * $dbu}]
-    set grow  [expr {round($halo * $dbu)}]
-    set box   [$inst getBBox]
-    set x0 [expr {[$box xMin] - $grow}]
-    set y0 [expr {[$box yMin] - $grow}]
-    set x1 [expr {[$box xMax] + $grow}]
-    set y1 [expr {[$box yMax] + $grow}]
-    set found {}
-    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
-        for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-            if {![dict exists $bins "$i $j"]} continue
-            foreach other [dict get $bins "$i $j"] {
-                set b [$other getBBox]
-                if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-                lappend found $other
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-# Signal nets of instances whose pins span at most span um (half the
-# perimeter of their box), into the set of nets to route. Longer nets keep
-# their routes: in run E2, which rerouted every net of a neighbour, the merge
-# root's 16 nets into the cand registers, 40 to 73 um long, came back 185 um
-# longer round the merge band's north-east corner, with up to 0.89 ns of
-# slew, and were the only nets that grew by more than half and 20 um.
-proc net_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-    }
-    if {[llength $xs] < 2} { return 0.0 }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
-}
-proc add_signal_nets {insts {span 1e9}} {
-    upvar reroute reroute
-    foreach inst $insts {
-        if {[[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-            if {[dict exists $reroute [$net getName]]} continue
-            if {[net_span $net] > $span} continue
-            dict set reroute [$net getName] 1
-        }
-    }
-}
-
-set bins [instance_bins]
-set changed_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
-        || $location_before($name) ne [$inst getLocation]} {
-        lappend changed_insts $inst
-    }
-}
-foreach inst $changed_insts {
-    add_signal_nets [neighbours $inst $bins $eco_route_halo] $eco_halo_net_span
-}
-
+# The router keeps a net that has wires as it is, so every signal wire is
+# destroyed first and the signal nets are routed globally and in detail again.
+# Keeping the routes of the nets whose pins did not change was tried in runs
+# P11b, P11c and P11f: with every net of a changed cell's neighbours routed
+# again, the merge root's nets into the cand registers, kept out of the
+# global router's view by the wires round them, came back 185 um longer
+# (35 pins over slew at sign-off); with those long nets kept, the detailed
+# router stopped on pins without access in every attempt and its third
+# attempt stalled at 10,592 violations.
+# Routed again only on the changed nets, the detailed router had stopped on
+# pins of untouched cells that had no access point left (DRT-1231). The clock
+# nets keep their routes, so that the clock delays that the hold repair above
+# read from the extraction stand: rerouted too, they moved the capture clock
+# of scan links by up to 24 ps at FF (run P10b, 360 hold misses at sign-off).
 # A clock net whose pins the clock steps above changed is routed again, since
-# its old wires no longer reach them (DRT-0206 at a strip leaf's delay
-# buffer); the others keep their routes, so that the clock delays that the
-# hold repair read from the extraction stand (rerouted, they moved the
-# capture clock of scan links by up to 24 ps at FF, run P10b).
-proc destroy_wires {names} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
-    }
-    return $count
-}
-set rerouted [destroy_wires [dict keys $reroute]]
-set kept 0
+# its old wires no longer reach them (DRT-0206 at a strip leaf's delay buffer).
+set kept_clock_nets 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr kept }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK" && [dict exists $shapes_before $name]
+        && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
+        incr kept_clock_nets
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
 }
 
 # A few gcells may stay over capacity, which the detailed router resolves: run
@@ -384,7 +269,7 @@ foreach net [$block getNets] {
 # merge band beside the east column (GRT-0116). The count is reported, and
 # the detailed route below must still end with no violation.
 proc eco_global_route {round} {
-    global build report
+    global build report route_layers layer_adjustment
     set congestion $build/reports/15_eco_congestion_$round.rpt
     file delete $congestion
     global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
@@ -400,64 +285,28 @@ proc eco_global_route {round} {
 }
 set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
 eco_global_route 1
+
+# Nets that the route detoured round that overflow came back with up to
+# 0.89 ns of slew and 45 fF (run P10b, merge root to cand_id and cand_score),
+# so design repair runs on the new routes, and the repaired nets are legalized
+# and routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+legalize_changed
+eco_global_route 2
 set file [open $report a]
-puts $file [format "%-40s %10d" "instances added, resized or moved" [llength $changed_insts]]
-puts $file [format "%-40s %10d" "nets routed again" $rerouted]
-puts $file [format "%-40s %10d" "nets that keep their routes" $kept]
+puts $file [format "%-40s %10d" "clock nets that keep their routes" $kept_clock_nets]
 close $file
 
 # ---------------------------------------------------------------- route
-# The detailed router keeps the nets that have wires. Where it still finds a
-# pin with no access point (DRT-1231), the nets of that pin's instance and of
-# its neighbours are routed again too, and the route is tried again.
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -droute_end_iter $route_end_iteration \
-            -output_drc $build/reports/15_eco_drc.rpt \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $attempt >= $eco_route_attempts} {
-        error "the ECO's detailed route stopped on attempt $attempt: $message"
-    }
-    # The log names the pin as the database does, brackets escaped
-    set insts {}
-    foreach {line pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "the ECO's detailed route stopped on pin $pin, whose instance is not in the design"
-        }
-        lappend insts $inst
-    }
-    set reroute [dict create]
-    if {$attempt < $eco_local_attempts} {
-        foreach inst $insts {
-            add_signal_nets [list $inst]
-            add_signal_nets [neighbours $inst $bins $eco_retry_halo]
-        }
-    } else {
-        # The last resort is the route of run P11a: every signal net again,
-        # the unchanged clock nets kept
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            dict set reroute [$net getName] 1
-        }
-    }
-    set count [destroy_wires [dict keys $reroute]]
-    set file [open $report a]
-    puts $file [format "%-40s %10d" "route attempt $attempt, pins without access" [expr {[llength $pins] / 2}]]
-    puts $file [format "%-40s %10d" "  nets routed again besides" $count]
-    close $file
-    eco_global_route [expr {$attempt + 1}]
-}
+detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build/reports/15_eco_drc.rpt \
+    -verbose 1
 
 set markers [detailed_route_num_drvs]
 if {$markers} {
