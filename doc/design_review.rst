@@ -147,6 +147,26 @@ it. Bench runs are named by their ``+test`` argument.
      - The strip's early leaves got their delay only in the ECO, so global route saw 527 hold misses there (run P9).
      - The clock tree stage balances the strip's leaves once the strip's branch is balanced.
      - the clock tree report of run P10a (73 delay buffers, every strip leaf within 10.4 ps)
+   * - F10
+     - medium
+     - The floorplan sized the top's die from its netlist, and the results register's own enable grew it to 41,771 um2, over the 41,574 um2 of the outline fixed at RTL freeze (runs P10c, P10d).
+     - The top's settings give the outline of RTL freeze, 353.160 x 117.720 um; the floorplan checks whole sites and rows and the utilization limit.
+     - the floorplan report of run P11g (core 351.000 x 115.560 um, 36.9%), then sign-off ``goals``
+   * - F11
+     - medium
+     - About half of the top's 9,666 hold buffers lay on paths with more hold slack than a buffer over the margin once the ECO had moved the clock (run P10d), crowding the strip and the merge band.
+     - The ECO takes a hold buffer out where the worst hold slack through it, less 16 ps, stays at its margin, and then repairs hold at 10 ps.
+     - the ECO reports of runs P11a and P11g (2,013 of 8,930 taken out in P11a)
+   * - F12
+     - low
+     - One register-tree branch came 50.6 to 58.0 ps after the register mean once extracted, two of its registers on port paths over the 45.5 ps limit (runs P10d, P11a, P11b).
+     - The ECO takes out a tree delay buffer whose registers all arrive later than the mean by its delay and the latest by more than 40 ps.
+     - the ECO report of run P11c (delaybuf_17, 26.6 ps), then sign-off ``clocks``
+   * - F13
+     - high
+     - At the fixed outline the tree builder put a branch buffer in the merge band, 50 to 90 um from its 13 east-column leaves; routed at 306 um, its net gave 530 ps of slew and the top -150.2 ps of hold (run P11e).
+     - The clock tree stage moves a tree buffer with four loads or more that stands over 20 um outside its loads' box to their centroid, and repeats clock nets beyond 200 um.
+     - the clock tree report of run P11g (four buffers moved), and its global route's slew check
 
 2. Alternatives not taken
 =========================

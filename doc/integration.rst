@@ -358,42 +358,41 @@ given in section 8.
 8. Known limitations
 ====================
 
-The block is not signed off. The tile signs off (run P10c, ``make signoff`` from a
-clean checkout). The top's sign-off of the same run failed its slack, its slew and
-capacitance limits and its die-area goal, and passed its power grid, clocks,
-gate-level runs, DRC and LVS. The open items are listed below, each with its latest
-figure and the run that made it.
+The block is not signed off. The tile signs off (run P11e, ``make signoff`` from a
+clean checkout; the same tile as run P10c). The top's sign-off of run P11g failed its
+setup slack at SS, a hold slack at FF and its slew limit, and passed its die outline,
+power grid, clocks, gate-level runs, DRC and LVS. The open items are listed below,
+each with its latest figure and the run that made it.
 
 .. table:: Open items
 
    ======================  ================================================  ============  ==========
    Item                    Figure                                            Run           Limit
    ======================  ================================================  ============  ==========
-   Top setup, routed       -230.1 ps at SS, 31 endpoints, into tile 6's      P10c          met
-                           ``out_ready`` through a detoured net
-   Top output setup        -247.3 ps at SS at ``scan_out[22]``               P10c          met
-   Top hold, routed        -24.1 ps at FF, 360 endpoints, mostly scan        P10c          met
-                           links; -10.0 ps at TT
-   Top slew, capacitance   50 pins over slew (0.89 ns), 8 over capacitance   P10c          Liberty
-                           (45.5 fF)
-   Die outline             354.024 x 117.990 um, 41,771 um2                  P10c          41,574 um2
-   SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P10c          2 mW
-   Flat timing             not judged on the routed P10 top                  P10c          met
+   Top setup, routed       -237.7 ps at SS, 90 endpoints, the merge root     P11g          met
+                           into ``cand_score``, ``cand_id`` and its output
+                           gate; met at TT (+37.8 ps) and FF
+   Top hold, routed        -2.1 ps at FF, 7 endpoints, level-4 SRAM write    P11g          met
+                           data; met at TT and SS
+   Top slew                7 pins over slew (0.51 ns), capacitance met       P11g          Liberty
+   SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P11g          2 mW
+   Flat timing             func: setup -237.7 ps at SS, hold -2.1 ps at FF;  P11g          met
+                           shift: hold -0.9 ps at FF
    Views against flat      setup within 6 ps at the tile data pins, hold     P9b, on the   5 ps
                            10 to 12 ps lower flat at the tile outputs,       P8 top
                            since a view holds one clock-to-output table
    ======================  ================================================  ============  ==========
 
-The setup, slew and capacitance misses lie on nets that the ECO's route detoured round
-the overflow that its hold buffers left in the merge band, and the hold misses on
-short paths whose capture clock the ECO's reroute of the clock moved. The die area
-follows the synthesized cell area, since the floorplan sizes the die from it. The
-top's static drop was 1.34% on VDD and 1.85% on VSS (run P10c, limit 2.0%), and
-every port register lay within 44.1 ps of the mean at SS (limit 45.5 ps).
+The setup and slew misses lie on the merge root's nets from the merge band to the cand
+registers in the east column, 50 to 60 um apart, which the ECO's reroute detours round
+the north-east corner of the merge band; before the ECO the same database read
+-36.8 ps. The top's static drop was 1.34% on VDD and 1.72% on VSS (run P11g, limit
+2.0%), every port register lay within 41.1 ps of the mean at SS (limit 45.5 ps), and
+the die is the outline fixed at RTL freeze, 353.160 x 117.720 um.
 
 Three weaknesses remain that the sign-off passes. The reset value of query 3's run
 flag in the threshold relay is a mutant that the testbench does not catch (29 of 30
-mutants caught at the top, run P10c). The testbench cannot reach it from
+mutants caught at the top, run P11g). The testbench cannot reach it from
 the ports, since the flag is set for one cycle only, in which no credit is free. The
 testbench checks the latencies of the relay, 2 cycles to the bank ports and 3 to the
 filters, inside the design only in builds with ``INTERNAL_PROBES``, which the sign-off

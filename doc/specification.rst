@@ -39,9 +39,12 @@ The main figures of the block are listed below.
    Credits per bank                     8 + BLOCK_DEPTH = 14
    ===================================  ==========================================
 
-Release 1.0 is built from commit ``89c1d58``: the tile of run P10c and the top of run
-P10d. The tile signs off, with the release bars too. The top does not, and its open
-items are those of the project's pending list.
+Release 1.0 is built from commit ``ff13055``: the tile of run P11e (byte for byte
+the tile of run P10c) and the top of run P11g. It was first named at commit
+``89c1d58`` with the top of run P10d, which P11g replaces: P11g meets the die
+outline, the port-register skew and the output setup that P10d missed. The tile
+signs off, with the release bars too. The top does not, and its open items are those
+of the project's pending list.
 
 2. Function
 ===========
@@ -374,8 +377,9 @@ to 3 and the flags of all nodes, and the seven merge nodes for about 9,000.
 9.2 Outline
 -----------
 
-The outline is fixed at RTL freeze (section 10). Both levels are sized by the
-floorplan stage from their own netlist after scan replacement, as follows.
+The outline is fixed at RTL freeze (section 10). It was sized from each level's
+netlist after scan replacement, as follows. The tile's floorplan stage still sizes
+it so; the top's settings give its outline as fixed.
 
 The tile's core holds its cell area (1,350.5 um2), the growth from scan flops
 (195.0 um2) and its 868 taps at 58% utilization, with a height of 3.25 times its
@@ -387,7 +391,12 @@ The top's core holds its own cells (4,891.2 um2), their scan growth (661.7 um2) 
 3,638 taps at 38% of the area that the macros leave free, plus the macros
 themselves (eight tiles and six SRAMs, 25,084.8 um2). That is 39,840 um2, and at a
 core of 1:3 it is 351.000 x 115.560 um, rounded up to whole sites and rows. With
-margins of 1.08 um the die is fixed at 3:1 from its height.
+margins of 1.08 um the die is fixed at 3:1 from its height. The top's floorplan
+settings give this outline as it stands, and the floorplan checks that its core is
+whole sites and rows and that the netlist fills no more of the free core than the
+utilization limit of 70% (36.9% in run P11e). Sized afresh from the netlist, as the
+floorplan did up to run P10, the die grew to 354.024 x 117.990 um once the results
+register had its own enable (section 10).
 
 .. table:: Die outline at RTL freeze
 
@@ -401,8 +410,8 @@ margins of 1.08 um the die is fixed at 3:1 from its height.
 Within that height, the tile row takes 95.85 um, the feeder strip at the south
 edge 7.56 um and the merge band at the north 12.15 um, inside margins of 1.08 um.
 Across the width, the eight tiles stand at a pitch of 33.264 um (channels of
-2.16 um) from 1.296 um, and the east column, 86.8 um wide, holds the heap, the SRAMs and the
-control. The utilization of 38% is low because the channels, the macro halos and
+2.16 um) from 1.296 um, and the east column, 84.672 um wide to the core's edge
+(floorplan report of run P11e), holds the heap, the SRAMs and the control. The utilization of 38% is low because the channels, the macro halos and
 the rows cut beside the tiles take about a third of the free area, and the east
 column, which holds most of the top's own cells and its one-cycle loops, filled to
 about 90% at 45%.

@@ -55,6 +55,16 @@ extracted. Empty cells were not measured.
    P10c  tks_tile  sign-off (PASS)     +30.3   0.0     +7.8               0    1,839     ``p10_closure.rst``
    P10c  tks_top   sign-off (FAIL)     -247.3  -0.407  -24.1              0    7,013     ``p10_closure.rst``
    P10d  tks_top   sign-off (FAIL)     -204.3          -7.3               0              ``p10_closure.rst``
+   P11a  tks_top   sign-off (FAIL)     -197.7  -1.748  -4.5     0         0    7,097     ``p11_closure.rst``
+   P11b  tks_top   sign-off (FAIL)     -219.3  -3.777  -3.9               0    7,081     ``p11_closure.rst``
+   P11c  tks_top   ECO route, stop                              DRT-1231                 ``p11_closure.rst``
+   P11d  tks_top   ECO, stop                                    EST-0104                 ``p11_closure.rst``
+   P11e  tks_top   global route        -133.1  -42.9   -132.5   0                        ``p11_closure.rst``
+   P11f  tks_top   ECO route, stalled                           10,592                   ``p11_closure.rst``
+   P11e  tks_tile  sign-off (PASS)     +30.3   0.0     +7.8               0    1,839     ``p11_closure.rst``
+   P11g  tks_top   global route        -113.6  -1.144  -20.7    0                        ``p11_closure.rst``
+   P11g  tks_top   extracted, pre-ECO  -36.8   -0.083  -21.8                             ``p11_closure.rst``
+   P11g  tks_top   sign-off (FAIL)     -237.7  -3.185  -2.1               0    7,163     ``p11_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

@@ -13,69 +13,73 @@ SRAMs, the results stream and an AXI4-Lite register file.
 ## Status
 
 Release 1.0 of the block is not signed off. The sorter tile signs off
-(`SIGNOFF PASS tks_tile`, run P10c, `make signoff` from a clean checkout, and with
-`--release`). The top level does not: its best routed database (run P10d, the ECO of
-this commit on the databases of P10c) passed 25 checks of its sign-off and failed
-slack, electrical, port-register skew and the die-area goal, each listed in
-`signoff/pending` with its figure and cause. Its power grid, gate-level runs, DRC,
-LVS, scan flush and reset X check pass. The RTL is frozen (specification, section
-10). Figures come from the runs named in `runs/runs.rst`: P10c ran at commit
-`67d94ad` (started at `104746c`, see its record), P10d at `89c1d58`. Figures of the
-top rest on the SRAMs' typical-only Liberty and are estimates.
+(`SIGNOFF PASS tks_tile`, run P11e, `make signoff` from a clean checkout; its tile is
+byte for byte that of P10c, which also passed with `--release`). The top level does
+not: its best routed database (run P11g, built in P11e's checkout from the clock tree
+stage on) passed 24 checks of its sign-off and leaves slack and electrical open, each
+listed in `signoff/pending` with its figure and cause; die outline, port-register
+skew, power grid, gate-level runs, DRC, LVS, scan flush and reset X check pass. The
+RTL is frozen (specification, section 10). Release 1.0 is built from commit
+`ff13055` (flow; the later commits change records, pending rows and documents).
+Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on the
+SRAMs' typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P10c |
-| Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P10c |
-| Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, top, P10c |
-| Mutants caught | 85% and 70% | 29 of 30 and 20 of 20 (top) | sign-off `mutants`, P10c |
-| Tile sign-off | SIGNOFF PASS | PASS | run P10c |
-| Tile setup, routed | met at SS | +30.3 ps (SS), +248.4 ps (TT), +327.1 ps (FF) | run P10c |
-| Tile hold, routed | met | +7.8 ps (FF), +16.2 ps (TT), +29.9 ps (SS) | run P10c |
-| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c |
-| Tile DRC and router markers | none | pass, 0 | run P10c |
+| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P11g |
+| Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P11g |
+| Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, top, P11g |
+| Mutants caught | 85% and 70% | 96.7% and 100% (top) | sign-off `mutants`, P11g |
+| Tile sign-off | SIGNOFF PASS | PASS | run P11e (P10c with `--release`) |
+| Tile setup, routed | met at SS | +30.3 ps (SS), +248.4 ps (TT), +327.1 ps (FF) | run P10c, same tile as P11e |
+| Tile hold, routed | met | +7.8 ps (FF), +16.2 ps (TT), +29.9 ps (SS) | run P10c, same tile as P11e |
+| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c, same tile as P11e |
+| Tile DRC and router markers | none | pass, 0 | run P11e |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | run P10c, final netlist |
-| Top sign-off | SIGNOFF PASS | FAIL: 25 passed, clocks failed, slack, electrical and goals open; with `--release` FAIL, 26 passed | run P10d; P10c failed slack, electrical, goals |
-| Top setup, routed, func | met | -183.0 ps (SS), met at TT and FF | run P10d (P10c: -230.1 ps) |
-| Top output setup, func | met | -204.3 ps (SS), -80.1 ps (TT), at `scan_out[22]` | run P10d (P10c: -247.3 ps) |
-| Top hold, routed | met | -7.3 ps (FF), met at SS and TT | run P10d (P10c: -24.1 ps) |
-| Top slew and capacitance | Liberty's limits | 7 pins over slew (0.43 ns), capacitance met | run P10d (P10c: 50 and 8) |
-| Top static IR drop | 2.0% | 1.34% (VDD), 1.85% (VSS) | run P10c |
-| Flat timing | met at SS and FF | setup -203.1 ps (SS), +5.7 ps (FF); hold -8.5 ps (FF func), -5.6 ps (FF shift) | run P10d (P10c: -386.0 and -29.5 ps) |
-| Port register skew | 45.5 ps | 48.3 ps (SS, 2 registers) | run P10d (P10c: 44.1 ps, met) |
-| core_clk to cfg_clk skew at the crossing registers | stated | 7.9 ps (SS), 13.3 ps (FF), after the tree | run P10a |
-| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | runs P10c and P10d |
-| Gate-level simulation | both levels | pass | runs P10c and P10d |
-| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P10c |
-| Die outline | at most 41,574 um2 | 354.024 x 117.990 um (41,771 um2) | run P10c, locked goal |
-| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 33.0% RVT (block 1.2%, 32.4%) | run P10d, final netlist |
-| Named paths after Vt recovery | met | setup met (merge compare-and-pop +30.9 ps at SS); hold -2.9 ps and -1.4 ps at FF | `make vt-mix`, run P10d |
-| Top power, sustained workload | | 64.8 mW | run P10c |
+| Top sign-off | SIGNOFF PASS | FAIL: 24 passed, slack and electrical open | run P11g |
+| Top setup, routed, func | met | -237.7 ps (SS), +37.8 ps (TT), +189.8 ps (FF) | run P11g (P10d: -183.0 ps) |
+| Top output setup | met | met at every corner | run P11g (P10d: -204.3 ps) |
+| Top hold, routed | met | -2.1 ps (FF), +6.0 ps (TT), +9.6 ps (SS) | run P11g (P10d: -7.3 ps) |
+| Top slew and capacitance | Liberty's limits | 7 pins over slew (0.51 ns), capacitance met | run P11g |
+| Top static IR drop | 2.0% | 1.34% (VDD), 1.72% (VSS) | run P11g |
+| Flat timing | met at SS and FF | func: setup -237.7 ps (SS), +189.8 ps (FF), hold +9.6 ps (SS), -2.1 ps (FF); shift: hold +29.9 ps (SS), -0.9 ps (FF) | `make flat-timing`, run P11g |
+| Port register skew | 45.5 ps | 41.1 ps (SS) | run P11g (P10d: 48.3 ps) |
+| core_clk to cfg_clk skew at the crossing registers | stated | 14.1 ps (SS), 18.3 ps (FF), after the tree | run P11g |
+| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P11g |
+| Gate-level simulation | both levels | pass | runs P11e (tile) and P11g (top) |
+| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | runs P11e (tile) and P11g (top) |
+| Die outline | at most 41,574 um2 | 353.160 x 117.720 um (41,574 um2) | run P11g, locked goal |
+| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.5% SLVT, 35.9% RVT (block 1.1%, 33.3%) | run P11g, final netlist |
+| Named paths after Vt recovery | met | heap level 2 setup -15.3 ps (SS); merge compare-and-pop setup -100.3 ps (SS), hold -1.7 ps (FF); heap root compare and threshold relay met | `make vt-mix`, run P11g |
+| Top power, sustained workload | | 64.9 mW | run P11g |
 
-What P10 changed, with the run record `runs/p10_closure.rst`:
+What P11 changed, with the run record `runs/p11_closure.rst`:
 
-- Repairs at global route run outside an incremental route, and the whole design is
-  routed again after each round. The top leaves hold to its ECO, which repairs on the
-  extracted parasitics and routes the design again (P9's hold repair at global route
-  took 70 minutes and ended in congestion).
-- The clock tree stage balances the feeder strip's leaves; the ECO meets the tile
-  branch to the register mean again on the extracted parasitics (the tiles' registers
-  came 32.9 ps early once routed) and brings the strip's leaves 20 ps ahead of it.
-- `make vt-mix` reports leakage at SS and TT and the slack of the merge node's
-  compare-and-pop, the heap root's compare, heap level 2's pending registers and the
-  threshold relay, before and after the Vt recovery.
-- `make handoff` builds the hand-off views (see Use).
+- The top's floorplan takes the outline fixed at RTL freeze from its settings
+  (353.160 x 117.720 um) instead of sizing the die from the netlist.
+- The clock tree stage moves a tree buffer with four loads or more that stands over
+  20 um outside its loads' box to their centroid (at the fixed outline one stood 50
+  to 90 um from its 13 leaves, and its routed net gave 530 ps of slew and -150.2 ps
+  of hold, run P11e), and repeats clock nets beyond 200 um.
+- The ECO takes out hold buffers whose paths keep more slack than a buffer over its
+  margin and repairs hold at 10 ps, and takes out register-tree delay buffers whose
+  registers all arrive late (the port-register skew now passes).
+- Keeping the routes of unchanged signal nets in the ECO was tried three times
+  (P11b, P11c, P11f) and given up: it detoured the merge root's long nets or stalled
+  the detailed router. The ECO routes every signal net again and keeps the unchanged
+  clock nets.
 
-Open, each in `signoff/pending` with its figure: the top's setup, output setup and
-hold, and its slew, on nets and scan links routed round the corner of the merge band
-beside the east column that the ECO's 736 hold buffers for merge leaf 3 fill; the
-port-register skew of two threshold registers of one merge node (48.3 ps in P10d,
-met in P10c); the die outline, which the floorplan still derives from the cell area;
-the SRAM power that the locked limits use for the drop (8.05 mW an SRAM against the
-requirements' 2 mW); flat timing, which follows the top's misses; the view agreement
-on the routed P10 top. The next step, which reruns the top from synthesis, is to meet
-the tile branch on routed parasitics before the top's global route and to fix the
-outline.
+Open, each in `signoff/pending` with its figure: the top's setup at SS, every miss at
+the merge root's outputs into the cand registers and its output gate, whose nets run
+from the merge band (x 215 to 236 um) to the east column (x 268 to 270 um) and which
+the ECO's reroute detours round the north-east corner of the merge band (-36.8 ps
+before the ECO, -237.7 ps after); the seven slew pins on the repeaters of those nets;
+hold at FF on seven SRAM write-data inputs (-2.1 ps); the SRAM power that the locked
+limits use for the drop (8.05 mW an SRAM against the requirements' 2 mW); flat timing,
+which follows the top's misses; the view agreement on the routed top, not run on a
+P10 or P11 top. The next step is to place the cand registers and the output gate
+beside the merge root so that these nets are short before any reroute. `make handoff`
+was not run on a P10 or P11 database.
 
 Known weaknesses: the relay's reset value of query 3's run flag is a surviving
 mutant, which the bench cannot reach from the ports (the flag is set for one cycle
@@ -88,7 +92,11 @@ banks into one; the clock-arrival procedure is repeated in `flow/cts_top.tcl` an
 `scripts/view_agreement.tcl` (the first would rerun the top's clock tree if moved);
 the read-back checks of the hand-off views repeat a small requirement procedure in an
 sta and an OpenROAD script; the tile's hold at FF is 7.8 ps, under the 10 ps that its
-flow aims at.
+flow aims at; the ECO's view of the strip's leaf nets that it changes has no
+parasitics (only the extraction is read, and estimating under it stops with
+EST-0104), which left hold at the strip's inputs at -4.5 ps in P11a; `make signoff`
+did not run as one command in P11: P11e's run was restarted at its ECO and P11g's at
+its clock tree after the flow changed (see the record).
 
 ## Layout of the repository
 
@@ -124,7 +132,8 @@ Each stage of the flow is a make target (`make tile-place`, `make top-route`,
 `make signoff` builds both levels to GDS, runs the sign-off command on each, and
 then the bump check, the scan flush, the reset X check, the Vt mix and flat timing
 at SS and FF in both modes on the final netlists. It took about three and a half
-hours from a clean checkout (run P10c) and runs outside CI.
+hours from a clean checkout (run P10c), and two hours from the top's clock tree
+stage on (run P11g); it runs outside CI.
 
 `make handoff` builds the hand-off views from the signed-off databases after
 `make signoff`, one folder a level in `build/handoff/tks_tile` and
