@@ -240,8 +240,14 @@ pending rows of P11e's checkout)::
    SIGNOFF FAIL tks_top (not signed off): 24 passed; failed: clocks, goals, record; open: slack, electrical
 
 ``clocks`` and ``goals`` failed only on their pending rows, under which nothing failed
-any more, and ``record`` on the setup figure against P10d's; the rows went, and a
-second run with ``--record`` recorded the figures. What passes and what stays open:
+any more, and ``record`` on the setup figure against P10d's. The rows went, and a
+second run with ``--record`` recorded the figures in ``runs/signoff.csv`` (with the
+tile's from the same checkout), and a run with the release bars followed::
+
+   SIGNOFF OPEN tks_top (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   --release: SIGNOFF FAIL tks_top (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+What passes and what stays open:
 
 .. table:: Top sign-off, P10d and P11g
 

@@ -16,7 +16,8 @@ Release 1.0 of the block is not signed off. The sorter tile signs off
 (`SIGNOFF PASS tks_tile`, run P11e, `make signoff` from a clean checkout; its tile is
 byte for byte that of P10c, which also passed with `--release`). The top level does
 not: its best routed database (run P11g, built in P11e's checkout from the clock tree
-stage on) passed 24 checks of its sign-off and leaves slack and electrical open, each
+stage on) passed 26 checks of its sign-off (`SIGNOFF OPEN`; `SIGNOFF FAIL` with
+`--release`, 27 passed) and leaves slack and electrical open, each
 listed in `signoff/pending` with its figure and cause; die outline, port-register
 skew, power grid, gate-level runs, DRC, LVS, scan flush and reset X check pass. The
 RTL is frozen (specification, section 10). Release 1.0 is built from commit
@@ -36,7 +37,7 @@ SRAMs' typical-only Liberty and are estimates.
 | Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c, same tile as P11e |
 | Tile DRC and router markers | none | pass, 0 | run P11e |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | run P10c, final netlist |
-| Top sign-off | SIGNOFF PASS | FAIL: 24 passed, slack and electrical open | run P11g |
+| Top sign-off | SIGNOFF PASS | OPEN: 26 passed, slack and electrical open; with `--release` FAIL, 27 passed | run P11g |
 | Top setup, routed, func | met | -237.7 ps (SS), +37.8 ps (TT), +189.8 ps (FF) | run P11g (P10d: -183.0 ps) |
 | Top output setup | met | met at every corner | run P11g (P10d: -204.3 ps) |
 | Top hold, routed | met | -2.1 ps (FF), +6.0 ps (TT), +9.6 ps (SS) | run P11g (P10d: -7.3 ps) |
