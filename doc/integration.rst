@@ -378,9 +378,10 @@ each with its latest figure and the run that made it.
    SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P11g          2 mW
    Flat timing             func: setup -237.7 ps at SS, hold -2.1 ps at FF;  P11g          met
                            shift: hold -0.9 ps at FF
-   Views against flat      setup within 6 ps at the tile data pins, hold     P9b, on the   5 ps
-                           10 to 12 ps lower flat at the tile outputs,       P8 top
-                           since a view holds one clock-to-output table
+   Views against flat      at SS up to -43.5 ps of setup (tile 6's           P11g          5 ps
+                           ``out_ready``) and -23.4 ps of hold at the tile
+                           outputs, flat below the view, since a view holds
+                           one clock-to-output table; at FF up to 15.5 ps
    ======================  ================================================  ============  ==========
 
 The setup and slew misses lie on the merge root's nets from the merge band to the cand

@@ -77,8 +77,11 @@ the ECO's reroute detours round the north-east corner of the merge band (-36.8 p
 before the ECO, -237.7 ps after); the seven slew pins on the repeaters of those nets;
 hold at FF on seven SRAM write-data inputs (-2.1 ps); the SRAM power that the locked
 limits use for the drop (8.05 mW an SRAM against the requirements' 2 mW); flat timing,
-which follows the top's misses; the view agreement on the routed top, not run on a
-P10 or P11 top. The next step is to place the cand registers and the output gate
+which follows the top's misses; the agreement of the tile's views with flat timing
+at the tile pins (`make view-agreement`, run P11g, func): at SS 437 checks near zero
+slack differ by more than 5 ps, up to -43.5 ps of setup at tile 6's `out_ready` and
+-23.4 ps of hold at the tile outputs, flat below the view; at FF 890 differ, up to
+15.5 ps. The next step is to place the cand registers and the output gate
 beside the merge root so that these nets are short before any reroute. `make handoff`
 was not run on a P10 or P11 database.
 
