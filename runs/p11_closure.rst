@@ -320,11 +320,11 @@ compare (+59.1 ps) and the threshold relay (+16.0 ps) met. ``make signoff`` took
 minutes from the clock tree stage on.
 
 The view agreement (``make view-agreement``, functional mode) ran on P11g after the
-landing of its figures above. It fails at both corners: at SS, 437 checks at tile
+sign-off above. It fails at both corners: at SS, 437 checks at tile
 pins within 100 ps of zero slack differ by more than 5 ps between the tile's views
 and flat timing, the largest setup at tile 6's ``out_ready`` (-43.5 ps, flat below
 the view) and the largest hold at the tile outputs (-23.4 ps at tile 1's
 ``out_score[0]``, flat below the view, since a view holds one clock-to-output table
 from the late analysis); at FF 890 differ, the largest by 15.5 ps of hold at
-``core_rst_n``. Flat timing itself gives the top's figures above, so the views do not
-hide a miss here, but they do not agree within 5 ps.
+``core_rst_n``. The worst slacks of flat timing equal those of the top's sign-off
+through the views, but the views do not agree within 5 ps at the tile pins.
