@@ -18,7 +18,7 @@ YOSYS     := yosys -c
         tile-cts tile-global-route tile-route tile-final tile-vt tile-final-outputs tile-final-image tile-gds tile-views \
         tile-check-floorplan-fails top top-views top-synth top-floorplan top-pins top-tapcell top-pdn \
         top-scan-replace top-global-place top-scan-stitch top-place top-image top-tile-latency top-cts \
-        top-global-route top-route top-final top-final-outputs top-vt top-eco top-net-names top-final-image top-gds clean-tile clean-top
+        top-global-route top-route top-final top-final-outputs top-vt top-eco top-net-names top-last-eco top-final-image top-gds clean-tile clean-top
 
 all: tile
 
@@ -362,9 +362,31 @@ top-net-names: top-eco
 	    --outputs $(TOP)/16_net_names.odb $(TOP)/reports/16_net_names.rpt \
 	    -- $(TOP_ENV) STAGE=15_eco $(OPENROAD) flow/net_names.tcl
 
-TOP_LAST := 16_net_names
+# The last setup, slew and hold misses are mended on the routed database in
+# two rounds, each from an extraction written in a session of its own
+LAST_ECO_ENV := $(TOP_ENV) THREADS=4
 
-top-final-outputs: top-net-names
+top-last-eco: top-net-names
+	$(STAGE) $(TOP)/16_extract.stamp --log $(TOP)/logs/16_extract.log \
+	    --inputs $(TOP)/16_net_names.odb flow/extract.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/16_net_names.spef \
+	    -- $(TOP_ENV) STAGE=16_net_names SPEF=$(TOP)/16_net_names.spef $(OPENROAD) flow/extract.tcl
+	$(STAGE) $(TOP)/17_last_eco_1.stamp --log $(TOP)/logs/17_last_eco_1.log \
+	    --inputs $(TOP)/16_net_names.odb $(TOP)/16_net_names.spef flow/last_eco_top.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/17_last_eco_1.odb $(TOP)/reports/17_last_eco_1.rpt \
+	    -- $(LAST_ECO_ENV) STAGE=16_net_names SPEF=$(TOP)/16_net_names.spef OUT=17_last_eco_1 $(OPENROAD) flow/last_eco_top.tcl
+	$(STAGE) $(TOP)/17_extract_1.stamp --log $(TOP)/logs/17_extract_1.log \
+	    --inputs $(TOP)/17_last_eco_1.odb flow/extract.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/17_last_eco_1.spef \
+	    -- $(TOP_ENV) STAGE=17_last_eco_1 SPEF=$(TOP)/17_last_eco_1.spef $(OPENROAD) flow/extract.tcl
+	$(STAGE) $(TOP)/17_last_eco_2.stamp --log $(TOP)/logs/17_last_eco_2.log \
+	    --inputs $(TOP)/17_last_eco_1.odb $(TOP)/17_last_eco_1.spef flow/last_eco_top.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/17_last_eco_2.odb $(TOP)/reports/17_last_eco_2.rpt \
+	    -- $(LAST_ECO_ENV) STAGE=17_last_eco_1 SPEF=$(TOP)/17_last_eco_1.spef OUT=17_last_eco_2 $(OPENROAD) flow/last_eco_top.tcl
+
+TOP_LAST := 17_last_eco_2
+
+top-final-outputs: top-last-eco
 	$(STAGE) $(TOP)/final.stamp --log $(TOP)/logs/final.log \
 	    --inputs $(TOP)/$(TOP_LAST).odb flow/final_outputs.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/reports/final.rpt \

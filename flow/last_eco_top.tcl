@@ -1,0 +1,227 @@
+# -----------------------------------------------------------------------------
+# last_eco_top.tcl : last setup, slew and hold misses mended on the routed top
+# -----------------------------------------------------------------------------
+
+# The timing ECO repairs the extracted database with margins, and then routes
+# every signal net again. That reroute cost up to 12 ps of hold: sign-off
+# read -2.1 ps at FF at seven SRAM write-data pins where the ECO had left
+# 10 ps, and it detoured the merge root's nets into the cand registers, from
+# -36.8 ps of setup to -237.7 ps (run P11g). This stage reads an extraction of
+# the routed database, written as the final outputs write theirs (the final
+# outputs read the same figures as sign-off in run P11g), repairs slew and
+# capacitance, setup under final_setup_margin and hold under
+# final_hold_margin, legalizes only the cells that the repair adds or
+# resizes, and routes only the nets whose pins changed or moved; every
+# other wire stays. With nothing to mend it writes the database unchanged.
+# It runs in rounds, each a stage of its own: run with STAGE set to the
+# database before it, SPEF to that database's extraction, which
+# flow/extract.tcl writes in a session of its own since extraction drops the
+# router's patches from the database, and OUT to the name of the database
+# that it writes.
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage $::env(STAGE) $corners
+foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF)
+}
+source $platform/setRC.tcl
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+
+# ---------------------------------------------------------------- parameters
+# The stage's own parameters, which no earlier stage reads. Only the nets of
+# the cells that the repair adds or resizes are routed again, so the hold
+# margin allows for their wires alone. On run P11g's database one round that
+# repaired setup to 0 ps left -8.3 ps at SS once routed and extracted (run
+# P12e), and one round at 10 ps left -8.8 ps (run P12f); a second round at
+# 10 ps met it (+0.8 ps, run P12h).
+set final_hold_margin     5
+set final_setup_margin    10
+set final_route_attempts  3
+
+set block  [ord::get_db_block]
+set out    $::env(OUT)
+set report $build/reports/$out.rpt
+file delete $report
+
+report_functional $report "Routed and extracted, before the stage"
+
+# Hold endpoints under the margin, with scan_en free as the flow reads the
+# SDC, so that both modes count
+proc hold_misses {margin} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        lappend misses [format "%-90s %8.1f ps" [get_full_name [get_property $path endpoint]] \
+                            [get_property $path slack]]
+    }
+    return $misses
+}
+# Setup misses in functional mode, as sign-off reads it
+proc setup_misses {margin} {
+    global scan_enable
+    set_case_analysis 0 [get_ports $scan_enable]
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        lappend misses [format "%-90s %8.1f ps" [get_full_name [get_property $path endpoint]] \
+                            [get_property $path slack]]
+    }
+    unset_case_analysis [get_ports $scan_enable]
+    return $misses
+}
+proc report_misses {report when} {
+    global final_hold_margin final_setup_margin
+    set setup      [setup_misses $final_setup_margin]
+    set hold       [hold_misses $final_hold_margin]
+    set electrical [electrical_misses]
+    set file [open $report a]
+    puts $file "\nSetup endpoints under $final_setup_margin ps $when: [llength $setup]"
+    foreach line [lrange $setup 0 29] { puts $file "  $line" }
+    puts $file "Hold endpoints under $final_hold_margin ps $when: [llength $hold]"
+    foreach line [lrange $hold 0 29] { puts $file "  $line" }
+    puts $file [format "%-40s %10d" "slew and capacitance misses $when" $electrical]
+    close $file
+    return [expr {[llength $setup] + [llength $hold] + $electrical}]
+}
+set misses [report_misses $report "before the stage"]
+
+if {!$misses} {
+    write_stage $out
+    return
+}
+
+# Pins and place of every net, to find the nets that the repair touches
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# ---------------------------------------------------------------- repair
+# The global router follows the edits, so that only the changed nets get new
+# guides. Only the cells that the repair adds or resizes move in legalization.
+set shapes_before [net_shapes]
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+remove_fillers
+set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
+global_route -start_incremental
+
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
+# Taking buffers out is left to the timing ECO: in the second round on run
+# P11g's database the resizer crashed while it weighed a buffer's removal
+# (signal 11 in estimateSlewsAfterBufferRemoval, run P12g).
+repair_timing -setup -setup_margin $final_setup_margin -max_passes $repair_passes -skip_buffer_removal
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![info exists master_before($name)]} continue
+    if {$master_before($name) ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+}
+detailed_placement
+foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set shapes_after [net_shapes]
+set changed {}
+dict for {name pins} $shapes_after {
+    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+set new_buffers 0
+foreach inst [$block getInsts] {
+    if {![info exists master_before([$inst getName])]} { incr new_buffers }
+}
+
+# ---------------------------------------------------------------- route
+# The detailed router keeps every wire that stands and routes the changed
+# nets. Where it stops on a pin without an access point (DRT-1231), the
+# wires of every net of that pin's cell are destroyed too and it runs again.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+set attempt 0
+while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -droute_end_iter $route_end_iteration \
+            -output_drc $build/reports/${out}_drc.rpt \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
+    if {![llength $pins] || $attempt >= $final_route_attempts} {
+        error "the stage's detailed route failed in attempt $attempt: $message"
+    }
+    foreach {all pin} $pins {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            error "no instance for the pin without access $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set file [open $report a]
+    puts $file [format "%-40s %10d" "route attempt $attempt, pins without access" [expr {[llength $pins] / 2}]]
+    close $file
+}
+
+set markers [detailed_route_num_drvs]
+if {$markers} {
+    error "the stage's detailed route left $markers violations, listed in $build/reports/${out}_drc.rpt"
+}
+if {[check_antennas -report_file $build/reports/${out}_antennas.rpt]} {
+    error "check_antennas found violations after the stage's detailed route"
+}
+global_connect
+check_supplies
+
+# ---------------------------------------------------------------- check
+# The database is written before extraction, which drops the router's
+# patches, and the extraction is read into each corner as the final outputs
+# read it: extracted alone, the session read +10.0 ps of setup at SS where the
+# final outputs read -8.8 ps on the same database (run P12f).
+write_stage $out
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/${out}_check.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/${out}_check.spef
+}
+report_functional $report "Routed and extracted, after the stage"
+set file [open $report a]
+puts $file [format "\n%-40s %10d" "cells added" $new_buffers]
+puts $file [format "%-40s %10d" "nets routed again" [llength $changed]]
+puts $file [format "%-40s %10d" "detailed route attempts" $attempt]
+close $file
+report_misses $report "after the stage"
