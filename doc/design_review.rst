@@ -167,6 +167,16 @@ it. Bench runs are named by their ``+test`` argument.
      - At the fixed outline the tree builder put a branch buffer in the merge band, 50 to 90 um from its 13 east-column leaves; routed at 306 um, its net gave 530 ps of slew and the top -150.2 ps of hold (run P11e).
      - The clock tree stage moves a tree buffer with four loads or more that stands over 20 um outside its loads' box to their centroid, and repeats clock nets beyond 200 um.
      - the clock tree report of run P11g (four buffers moved), and its global route's slew check
+   * - F14
+     - high
+     - The ECO routes every signal net again, and that global route detoured the merge root's output net through the east column and the strip, from -36.8 ps of setup before the ECO to -237.7 ps at sign-off; its hold fell by up to 12 ps, to -2.1 ps at FF (run P11g). Keeping the global routes inside the ECO stopped at its first buffer removal (GRT-0703, run P12c).
+     - A last ECO after the net renaming repairs slew, setup to 10 ps and hold to 5 ps on the routed database from an extraction of its own, legalizes only the cells that it adds or resizes and routes only the nets that they change; it runs in two rounds.
+     - runs P12d to P12h on P11g's database (record P12), then sign-off ``slack`` and ``electrical``
+   * - F15
+     - medium
+     - The feeder regions of finding F3 are regions without a group, which this placer does not read: in P11g's final database 60 of their 1,269 cells stand outside their boxes, up to 249.5 um away. With a group the placer diverged (GPL-0305, run P12a).
+     - None in the design: the strip's clock branch alone meets the port-register skew (41.1 ps against 45.5 ps, run P11g); the regions stay as they ran, and the weakness is listed in the README.
+     - a probe of the regions in P11g's final database (record P12)
 
 2. Alternatives not taken
 =========================

@@ -39,12 +39,13 @@ The main figures of the block are listed below.
    Credits per bank                     8 + BLOCK_DEPTH = 14
    ===================================  ==========================================
 
-Release 1.0 is built from commit ``ff13055``: the tile of run P11e (byte for byte
-the tile of run P10c) and the top of run P11g. It was first named at commit
-``89c1d58`` with the top of run P10d, which P11g replaces: P11g meets the die
-outline, the port-register skew and the output setup that P10d missed. The tile
-signs off, with the release bars too. The top does not, and its open items are those
-of the project's pending list.
+Release 1.0 is built from commit ``e92d4f6``: the tile of run P11e (byte for byte
+the tile of run P10c) and the top of run P12h, which is P11g's routed top after the
+last ECO. It was first named at commit ``89c1d58`` with the top of run P10d, then at
+``ff13055`` with the top of P11g, which P12h replaces: P12h meets setup, hold, slew and
+capacitance that P11g missed. Both levels sign off, with the release bars too. Flat
+timing, the views' agreement with it and the SRAM power of the drop analysis stay
+open in the project's pending list.
 
 2. Function
 ===========

@@ -65,10 +65,22 @@ extracted. Empty cells were not measured.
    P11g  tks_top   global route        -113.6  -1.144  -20.7    0                        ``p11_closure.rst``
    P11g  tks_top   extracted, pre-ECO  -36.8   -0.083  -21.8                             ``p11_closure.rst``
    P11g  tks_top   sign-off (FAIL)     -237.7  -3.185  -2.1               0    7,163     ``p11_closure.rst``
+   P12a  tks_top   global route, stop  -20.5                    144                      ``p12_closure.rst``
+   P12b  tks_top   final outputs       -278.4  -1.222  -3.1     0                        ``p12_closure.rst``
+   P12c  tks_top   ECO, stop                                    GRT-0703                 ``p12_closure.rst``
+   P12d  tks_top   last ECO (hold)     -237.7          +5.0                              ``p12_closure.rst``
+   P12e  tks_top   last ECO, 1 round   -8.3    -0.037  +4.9                              ``p12_closure.rst``
+   P12f  tks_top   last ECO, 1 round   -8.8    -0.032  +4.9                              ``p12_closure.rst``
+   P12g  tks_top   last ECO, stop                               crash                    ``p12_closure.rst``
+   P12h  tks_top   sign-off (PASS)     +0.8    0.0     +5.0               0    7,168     ``p12_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
 The top's overflow figure comes from a trial global route of its placed database.
 From P4 on, clocks are propagated and hold is the worse of the SS and FF corners.
+P12a's setup figure is the functional one at SS at placement, where its route
+stopped. P12e and P12f read the final outputs' extraction of P11g's database after
+the last ECO, before sign-off, and P12h is its sign-off; P12d's figures are the
+stage's own check, which then read its in-session extraction alone (see the record).
 The P9d setup figure is the functional one at SS on a trial global route of the tree's
 database; the stage's own report, with ``scan_en`` free, reads -417.1 ps.
