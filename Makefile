@@ -366,23 +366,21 @@ top-net-names: top-eco
 # two rounds, each from an extraction written in a session of its own
 LAST_ECO_ENV := $(TOP_ENV) THREADS=4
 
+# One round: the extraction of database $(1), then the last ECO from it into $(2)
+define last_eco_round
+	$(STAGE) $(TOP)/$(1)_extract.stamp --log $(TOP)/logs/$(1)_extract.log \
+	    --inputs $(TOP)/$(1).odb flow/extract.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/$(1).spef \
+	    -- $(TOP_ENV) STAGE=$(1) SPEF=$(TOP)/$(1).spef $(OPENROAD) flow/extract.tcl
+	$(STAGE) $(TOP)/$(2).stamp --log $(TOP)/logs/$(2).log \
+	    --inputs $(TOP)/$(1).odb $(TOP)/$(1).spef flow/last_eco_top.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/$(2).odb $(TOP)/reports/$(2).rpt \
+	    -- $(LAST_ECO_ENV) STAGE=$(1) SPEF=$(TOP)/$(1).spef OUT=$(2) $(OPENROAD) flow/last_eco_top.tcl
+endef
+
 top-last-eco: top-net-names
-	$(STAGE) $(TOP)/16_extract.stamp --log $(TOP)/logs/16_extract.log \
-	    --inputs $(TOP)/16_net_names.odb flow/extract.tcl $(TOP_COMMON) \
-	    --outputs $(TOP)/16_net_names.spef \
-	    -- $(TOP_ENV) STAGE=16_net_names SPEF=$(TOP)/16_net_names.spef $(OPENROAD) flow/extract.tcl
-	$(STAGE) $(TOP)/17_last_eco_1.stamp --log $(TOP)/logs/17_last_eco_1.log \
-	    --inputs $(TOP)/16_net_names.odb $(TOP)/16_net_names.spef flow/last_eco_top.tcl $(TOP_COMMON) \
-	    --outputs $(TOP)/17_last_eco_1.odb $(TOP)/reports/17_last_eco_1.rpt \
-	    -- $(LAST_ECO_ENV) STAGE=16_net_names SPEF=$(TOP)/16_net_names.spef OUT=17_last_eco_1 $(OPENROAD) flow/last_eco_top.tcl
-	$(STAGE) $(TOP)/17_extract_1.stamp --log $(TOP)/logs/17_extract_1.log \
-	    --inputs $(TOP)/17_last_eco_1.odb flow/extract.tcl $(TOP_COMMON) \
-	    --outputs $(TOP)/17_last_eco_1.spef \
-	    -- $(TOP_ENV) STAGE=17_last_eco_1 SPEF=$(TOP)/17_last_eco_1.spef $(OPENROAD) flow/extract.tcl
-	$(STAGE) $(TOP)/17_last_eco_2.stamp --log $(TOP)/logs/17_last_eco_2.log \
-	    --inputs $(TOP)/17_last_eco_1.odb $(TOP)/17_last_eco_1.spef flow/last_eco_top.tcl $(TOP_COMMON) \
-	    --outputs $(TOP)/17_last_eco_2.odb $(TOP)/reports/17_last_eco_2.rpt \
-	    -- $(LAST_ECO_ENV) STAGE=17_last_eco_1 SPEF=$(TOP)/17_last_eco_1.spef OUT=17_last_eco_2 $(OPENROAD) flow/last_eco_top.tcl
+	$(call last_eco_round,16_net_names,17_last_eco_1)
+	$(call last_eco_round,17_last_eco_1,17_last_eco_2)
 
 TOP_LAST := 17_last_eco_2
 
