@@ -370,20 +370,21 @@ listed below, each with its latest figure and the run that made it.
    Item                    Figure                                            Run           Limit
    ======================  ================================================  ============  ==========
    Flat timing             func: setup -2.6 ps at SS at tile 4's filter      P12h          met
-                           row counter behind ``in_qid``; met at FF; shift
-                           met at SS and FF
-   Views against flat      at SS up to -43.5 ps of setup (tile 6's           P11g          5 ps
-                           ``out_ready``) and -23.4 ps of hold at the tile
+                           row counter behind ``in_valid``; met at FF;
+                           shift met at SS and FF
+   Views against flat      at SS up to -44.0 ps of setup (tile 6's           P12h          5 ps
+                           ``out_ready``) and -23.3 ps of hold at the tile
                            outputs, flat below the view, since a view holds
-                           one clock-to-output table; at FF up to 15.5 ps
+                           one clock-to-output table; at FF up to 15.3 ps
    SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P12h          2 mW
    ======================  ================================================  ============  ==========
 
-The flat miss lies inside tile 4, on a path from the tile's ``in_qid`` pins, where
-the tile's view reads the top's side met and flat timing reads it 2.6 ps short; the
-views' input checks read 9 to 12 ps above flat timing at SS (run P11g). The top's static drop was 1.34% on VDD and 1.72% on VSS (run P12h, limit
-2.0%), every port register lay within 41.3 ps of the mean at SS (limit 45.5 ps), and
-the die is the outline fixed at RTL freeze, 353.160 x 117.720 um.
+The flat miss lies inside tile 4, on a path from the tile's ``in_valid`` pin, which
+the top reads at +10.0 ps through the tile's view and flat timing at -2.6 ps; the
+views' setup checks at the tile input pins near zero slack read 7.5 to 13.0 ps above
+flat timing at SS (run P12h). The top's static drop was 1.34% on VDD and 1.72% on
+VSS (run P12h, limit 2.0%), every port register lay within 41.3 ps of the mean at SS
+(limit 45.5 ps), and the die is the outline fixed at RTL freeze, 353.160 x 117.720 um.
 
 Three weaknesses remain that the sign-off passes. The reset value of query 3's run
 flag in the threshold relay is a mutant that the testbench does not catch (29 of 30

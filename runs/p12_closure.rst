@@ -209,10 +209,16 @@ functional mode at FF pass; flat timing in functional mode at SS fails::
    Error: flat_timing.tcl, 80 flat timing at SS in func fails: setup -2.6 ps, hold 16.3 ps
    g_bank[4].u_tile/u_filter.row_count[15]$_SDFFE_PP0P_/D  1232.83 1235.45   -2.61 (VIOLATED)
 
-That register's worst path inside the tile starts at ``in_qid[1]`` (+30.3 ps in the
-tile's own sign-off); the top reads tile 4's input pins met through the view, whose
-input checks read 9 to 12 ps above flat timing at SS (run P11g's view agreement).
-``make view-agreement`` was not run again on P12h.
+The path enters tile 4 at ``in_valid``, which the top reads at +10.0 ps through
+the tile's view and flat timing at -2.6 ps. ``make view-agreement`` on P12h (func,
+12.7 minutes at SS and 11.9 at FF)::
+
+   compare_views: 437 pin checks within 100 ps of zero slack; largest difference setup -44.0 ps (g_bank[6].u_tile/out_ready), hold -23.3 ps (g_bank[1].u_tile/out_score[3])
+   compare_views: 1635 pin checks within 100 ps of zero slack; largest difference setup +0.0 ps (), hold +15.3 ps (g_bank[6].u_tile/core_rst_n)
+
+886 checks differ by more than 5 ps at FF (890 in P11g). At SS the views' setup
+checks at the 24 tile input pins near zero slack read 7.5 to 13.0 ps above flat
+timing, 12.6 ps at tile 4's ``in_valid``.
 
 .. table:: P12h, Vt mix of the final netlists (make vt-mix)
 
@@ -229,4 +235,4 @@ compare-and-pop +30.5 ps, heap root compare +59.1 ps and threshold relay +18.7 p
 setup at SS (P11g: -15.3, -100.3, +59.1 and +16.0 ps).
 
 What was not run: ``make signoff`` as one command from a clean checkout on this
-flow, ``make handoff``, and ``make view-agreement`` on P12h.
+flow, and ``make handoff``.

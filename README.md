@@ -19,8 +19,8 @@ passed with `--release`). The top of P12h is P11g's routed database after the la
 ECO, a stage added in P12 that mends the last setup, slew and hold misses on the
 routed database and routes only the nets that it changes. Three items stay open in
 `signoff/pending`: flat timing misses setup by 2.6 ps at SS in functional mode, at
-tile 4's filter behind its `in_qid` pins, which the tile's view reads as met; the
-agreement of the tile's views with flat timing is outside 5 ps (measured on P11g);
+tile 4's filter behind its `in_valid` pin, which the tile's view reads as met; the
+agreement of the tile's views with flat timing is outside 5 ps;
 and the locked limits load each SRAM with 8.05 mW in the drop analysis where the
 requirements assume 2 mW. `make signoff` has not run as one command from a clean
 checkout on this flow: P12h's stages up to the net renaming are those of P11g (run in
@@ -80,13 +80,12 @@ What P12 changed, with the run record `runs/p12_closure.rst`:
   group, which this placer does not read; see the weaknesses).
 
 Open, each in `signoff/pending` with its figure: flat timing at SS in functional
-mode, -2.6 ps at tile 4's filter row counter, whose worst path inside the tile starts
-at `in_qid[1]`, while the top reads the tile's input pins met through the view; the
+mode, -2.6 ps at tile 4's filter row counter behind its `in_valid` pin, which the
+top reads at +10.0 ps through the tile's view (12.6 ps above flat timing); the
 agreement of the tile's views with flat timing at the tile pins (`make
-view-agreement`, run P11g, func, not run again on P12h): at SS 437 checks near zero
-slack differ by more than 5 ps, up to -43.5 ps of setup at tile 6's `out_ready` and
--23.4 ps of hold at the tile outputs, flat below the view; at FF 890 differ, up to
-15.5 ps; the SRAM power that the locked limits use for the drop (8.05 mW an SRAM
+view-agreement`, run P12h, func): at SS 437 checks near zero slack differ by more
+than 5 ps, up to -44.0 ps of setup at tile 6's `out_ready` and -23.3 ps of hold at
+the tile outputs, flat below the view; at FF 886 differ, up to 15.3 ps; the SRAM power that the locked limits use for the drop (8.05 mW an SRAM
 against the requirements' 2 mW). The next step for flat timing is to repair the top's
 side of the tiles' input paths to a margin that covers the views' optimism. `make
 signoff` from a clean checkout and `make handoff` have not run on this flow.
