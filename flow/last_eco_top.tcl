@@ -119,6 +119,57 @@ proc net_shapes {} {
     return $shapes
 }
 
+# Scan registers are barred from the resizer (dont_use SDF*, since the flow
+# swaps them by odb), so a setup path that the repair leaves under the margin
+# and that starts at a scan register keeps that register's threshold: tile 4's
+# in_valid path, which starts at its feeder's SDFHx1_ASAP7_75t_L and which no
+# round of P12h changed, read +14.6 ps in flat timing with the register's SLVT
+# twin where it read -2.6 ps (sta on P12h's sign-off netlists, SS). Such a
+# register gets its SLVT twin, the same cell with the same pins in another
+# threshold, when that raises the path's slack and leaves the functional hold
+# paths that it launches at or above the hold margin; its shift-mode hold is
+# left to the hold repair that follows, which reads scan_en free. A swap
+# keeps the cell's place and pins, so it moves no wire. Run with scan_en held
+# at 0. The paths are read into names first, since a swap invalidates the
+# path objects.
+proc swap_launch_registers {setup_margin hold_margin} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        set cell [get_cells -of_objects $start]
+        if {![regexp {^SDFH.*_(L|R)$} [get_property $cell ref_name]]} continue
+        set endpoint [get_property $path endpoint]
+        lappend candidates [list [get_full_name $cell] [get_full_name $endpoint] \
+                                [get_property $endpoint is_port] [get_property $path slack]]
+    }
+    set swaps {}
+    set tried {}
+    foreach candidate $candidates {
+        lassign $candidate name endpoint_name is_port before
+        if {$name in $tried} continue
+        lappend tried $name
+        set cell     [get_cells $name]
+        set endpoint [expr {$is_port ? [get_ports $endpoint_name] : [get_pins $endpoint_name]}]
+        set master   [get_property $cell ref_name]
+        set twin     [regsub {_(L|R)$} $master _SL]
+        if {![llength [get_lib_cells */$twin]]} {
+            error "no SLVT twin $twin of the launch register $name"
+        }
+        replace_cell $cell $twin
+        set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+        set hold  [get_property [lindex [find_timing_paths -from $cell -path_delay min] 0] slack]
+        if {$after <= $before || $hold < $hold_margin} {
+            replace_cell $cell $master
+            continue
+        }
+        lappend swaps [format "%-60s %s to %s, %s from %.1f to %.1f ps, its hold %.1f ps" \
+                           $name $master $twin $endpoint_name $before $after $hold]
+    }
+    return $swaps
+}
+
 # ---------------------------------------------------------------- repair
 # The global router follows the edits, so that only the changed nets get new
 # guides. Only the cells that the repair adds or resizes move in legalization.
@@ -136,6 +187,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 # P11g's database the resizer crashed while it weighed a buffer's removal
 # (signal 11 in estimateSlewsAfterBufferRemoval, run P12g).
 repair_timing -setup -setup_margin $final_setup_margin -max_passes $repair_passes -skip_buffer_removal
+set launch_swaps [swap_launch_registers $final_setup_margin $final_hold_margin]
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1
 
@@ -237,5 +289,7 @@ set file [open $report a]
 puts $file [format "\n%-40s %10d" "cells added" $new_buffers]
 puts $file [format "%-40s %10d" "nets routed again" [llength $changed]]
 puts $file [format "%-40s %10d" "detailed route attempts" $attempt]
+puts $file [format "%-40s %10d" "launch registers swapped to SLVT" [llength $launch_swaps]]
+foreach line $launch_swaps { puts $file "  $line" }
 close $file
 report_misses $report "after the stage"
