@@ -177,6 +177,11 @@ it. Bench runs are named by their ``+test`` argument.
      - The feeder regions of finding F3 are regions without a group, which this placer does not read: in P11g's final database 60 of their 1,269 cells stand outside their boxes, up to 249.5 um away. With a group the placer diverged (GPL-0305, run P12a).
      - None in the design: the strip's clock branch alone meets the port-register skew (41.1 ps against 45.5 ps, run P11g); the regions stay as they ran, and the weakness is listed in the README.
      - a probe of the regions in P11g's final database (record P12)
+   * - F16
+     - medium
+     - Flat timing missed setup by 2.6 ps at SS at tile 4's filter behind its ``in_valid`` pin, which the top read at +10.0 ps through the tile's view (run P12h). The view's check values are scalars at the tile SDC's input transitions (20 ps data, 40 ps clock), where the top drives the pin at 33 ps and the clock pin at 19 ps; the path starts at a scan register, which the resizer may not touch, so no round of the last ECO changed it.
+     - The last ECO adds 13 ps to the setup uncertainty at the tiles' clock pins (the largest view-over-flat difference at the feeder inputs), and gives a launch scan register its SLVT twin where a setup path from it stays under the margin and its hold stays above 5 ps.
+     - the last ECO's report of run P13a (one register swapped, ``in_valid`` from -3.0 to +14.2 ps with the margin), then ``make flat-timing`` in run P13b
 
 2. Alternatives not taken
 =========================

@@ -358,37 +358,39 @@ given in section 8.
 8. Known limitations
 ====================
 
-Both levels sign off: the tile in run P11e (``make signoff`` from a clean checkout;
-the same tile as run P10c) and the top in run P12h, with the release bars too. The
-top keeps +0.8 ps of setup at SS (+157.6 ps at TT, +223.6 ps at FF) and +5.0 ps of
-hold at FF (+16.3 ps at SS), with no slew or capacitance miss. The open items are
-listed below, each with its latest figure and the run that made it.
+Both levels sign off, and flat timing of both together passes at SS and FF in both
+modes: ``make signoff`` ran once from a clean checkout (run P13b), with the release
+bars too. The top keeps +0.9 ps of setup at SS (+157.1 ps at TT, +224.7 ps at FF) and
++5.0 ps of hold at FF (+16.4 ps at SS), with no slew or capacitance miss; flat timing
+reads the same +0.9 ps at SS and +5.0 ps of hold at FF. The open items are listed
+below, each with its latest figure and the run that made it.
 
 .. table:: Open items
 
    ======================  ================================================  ============  ==========
    Item                    Figure                                            Run           Limit
    ======================  ================================================  ============  ==========
-   Flat timing             func: setup -2.6 ps at SS at tile 4's filter      P12h          met
-                           row counter behind ``in_valid``; met at FF;
-                           shift met at SS and FF
-   Views against flat      at SS up to -44.0 ps of setup (tile 6's           P12h          5 ps
-                           ``out_ready``) and -23.3 ps of hold at the tile
+   Views against flat      at SS up to -44.1 ps of setup (tile 6's           P13a          5 ps
+                           ``out_ready``) and -23.4 ps of hold at the tile
                            outputs, flat below the view, since a view holds
-                           one clock-to-output table; at FF up to 15.3 ps
-   SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P12h          2 mW
+                           one clock-to-output table; at FF up to 16.2 ps
+   SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P13b          2 mW
    ======================  ================================================  ============  ==========
 
-The flat miss lies inside tile 4, on a path from the tile's ``in_valid`` pin, which
-the top reads at +10.0 ps through the tile's view and flat timing at -2.6 ps; the
-views' setup checks at the tile input pins near zero slack read 7.5 to 13.0 ps above
-flat timing at SS (run P12h). The top's static drop was 1.34% on VDD and 1.72% on
-VSS (run P12h, limit 2.0%), every port register lay within 41.3 ps of the mean at SS
-(limit 45.5 ps), and the die is the outline fixed at RTL freeze, 353.160 x 117.720 um.
+The views give each tile input one setup value, at the tile SDC's input
+transitions (20 ps on data, 40 ps on the clock). Where the top drives a tile pin
+more slowly or its clock pin more sharply, flat timing reads the pin worse: at the
+feeder inputs by 7.5 to 13.0 ps, which the top's last ECO covers with 13 ps more
+setup at the tile pins, and at tile 6's ``out_ready``, driven at 175 ps, by 44.1 ps,
+where flat timing still meets it (+38.8 ps). A chip that times the block through the
+tile's views should add that margin, or time the tiles flat. The top's static drop
+was 1.34% on VDD and 1.72% on VSS (run P13b, limit 2.0%), every port register lay
+within 41.3 ps of the mean at SS (limit 45.5 ps), and the die is the outline fixed at
+RTL freeze, 353.160 x 117.720 um.
 
 Three weaknesses remain that the sign-off passes. The reset value of query 3's run
 flag in the threshold relay is a mutant that the testbench does not catch (29 of 30
-mutants caught at the top, run P12h). The testbench cannot reach it from
+mutants caught at the top, run P13b). The testbench cannot reach it from
 the ports, since the flag is set for one cycle only, in which no credit is free. The
 testbench checks the latencies of the relay, 2 cycles to the bank ports and 3 to the
 filters, inside the design only in builds with ``INTERNAL_PROBES``, which the sign-off

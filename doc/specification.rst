@@ -39,13 +39,15 @@ The main figures of the block are listed below.
    Credits per bank                     8 + BLOCK_DEPTH = 14
    ===================================  ==========================================
 
-Release 1.0 is built from commit ``e92d4f6``: the tile of run P11e (byte for byte
-the tile of run P10c) and the top of run P12h, which is P11g's routed top after the
-last ECO. It was first named at commit ``89c1d58`` with the top of run P10d, then at
-``ff13055`` with the top of P11g, which P12h replaces: P12h meets setup, hold, slew and
-capacitance that P11g missed. Both levels sign off, with the release bars too. Flat
-timing, the views' agreement with it and the SRAM power of the drop analysis stay
-open in the project's pending list.
+Release 1.0 is built from commit ``e55dd99``, by ``make signoff`` from a clean
+checkout (run P13b): the tile byte for byte that of runs P10c and P11e, and the top
+after a last ECO that also repairs the tiles' input paths to the views' optimism. It
+was first named at commit ``89c1d58`` with the top of run P10d, then at ``ff13055``
+with the top of P11g and at ``e92d4f6`` with the top of P12h, which P13b replaces:
+P13b meets flat timing, which P12h missed by 2.6 ps. Both levels sign off, with the
+release bars too, and flat timing passes at SS and FF in both modes. The views'
+agreement with flat timing and the SRAM power of the drop analysis stay open in the
+project's pending list.
 
 2. Function
 ===========
@@ -453,6 +455,16 @@ At tile 4's ``in_valid`` a data slew of 60 ps instead of 20 ps moves the setup v
 by 12 ps, and a clock slew of 89 ps instead of 40 ps by -9 ps (run P8). The top
 therefore drives each tile's clock pin from a buffer of its own beside the pin, and
 places each bank's feeder under its tile.
+
+The routed top of run P12h still drove tile 4's ``in_valid`` at 33 ps and the tile's
+clock pin at 19 ps, and flat timing read the setup checks at the tiles' ``in_valid``
+and ``in_qid`` pins 7.5 to 13.0 ps below the views at SS; at these two slews the
+setup value at ``in_valid`` is 482.6 ps against the view's 472.0 ps. The view has no
+table to carry that, and neither has its clock-to-output for hold, which comes from
+the late analysis. The top's last ECO therefore works to 13 ps more setup at the
+tiles' input pins than elsewhere (its uncertainty at the tiles' clock pins is 43 ps
+in place of 30 ps), and flat timing (``make flat-timing``, at SS and FF in both
+modes) is part of the sign-off of the block.
 
 10. RTL freeze
 ==============

@@ -17,15 +17,15 @@ tks_tile,wire_length_um,52003.9
 tks_top,bench_cycles,33804
 tks_top,bench_scores_per_cycle,60.58
 tks_top,bench_single_query_inserts_per_cycle,0.5
-tks_top,cell_area_um2,7168.23
+tks_top,cell_area_um2,7168.15
 tks_top,core_area_um2,40561.6
 tks_top,die_area_um2,41574
 tks_top,excepted_endpoints,0
 tks_top,exceptions,1
-tks_top,hold_slack_ns,0.005029
+tks_top,hold_slack_ns,0.005002
 tks_top,period_ns,0.909
 tks_top,power_mw,64.8908
-tks_top,setup_slack_ns,0.000844
+tks_top,setup_slack_ns,0.000911
 tks_top,synth_cells,31782
 tks_top,timed_endpoints,40544
-tks_top,wire_length_um,347876
+tks_top,wire_length_um,347871

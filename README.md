@@ -12,85 +12,88 @@ SRAMs, the results stream and an AXI4-Lite register file.
 
 ## Status
 
-Both levels of release 1.0 sign off: `SIGNOFF PASS tks_tile` (run P11e, `make
-signoff` from a clean checkout; its tile is byte for byte that of P10c, which also
-passed with `--release`) and `SIGNOFF PASS tks_top` (run P12h, 28 passed, and 29
-passed with `--release`). The top of P12h is P11g's routed database after the last
-ECO, a stage added in P12 that mends the last setup, slew and hold misses on the
-routed database and routes only the nets that it changes. Three items stay open in
-`signoff/pending`: flat timing misses setup by 2.6 ps at SS in functional mode, at
-tile 4's filter behind its `in_valid` pin, which the tile's view reads as met; the
-agreement of the tile's views with flat timing is outside 5 ps;
-and the locked limits load each SRAM with 8.05 mW in the drop analysis where the
-requirements assume 2 mW. `make signoff` has not run as one command from a clean
-checkout on this flow: P12h's stages up to the net renaming are those of P11g (run in
-P11e's checkout), and its last ECO, final outputs and sign-off ran by hand in a
-checkout of commit `e92d4f6`. `make handoff` has not run on a P10, P11 or P12
-database. The RTL is frozen (specification, section 10). Release 1.0 is built from
-commit `e92d4f6` (flow; the later commits change records, pending rows and
-documents). Figures come from the runs named in `runs/runs.rst`. Figures of the top
-rest on the SRAMs' typical-only Liberty and are estimates.
+Both levels of release 1.0 sign off, and so does flat timing. `make signoff` ran
+once as one command from a clean checkout of commit `e55dd99` with an empty build
+folder (run P13b): `SIGNOFF PASS tks_tile`, `SIGNOFF PASS tks_top`, and every own
+check passes, flat timing at SS and FF in both modes among them. P13 gave the top's
+last ECO a 13 ps setup margin at the tiles' input pins, where the tile's view reads
+up to 13.0 ps better than flat timing, and let it give a launching scan register its
+SLVT twin: the miss of P12h at tile 4's filter, behind its `in_valid` pin, went from
+-2.6 to a met path, and flat timing now reads +0.9 ps of setup at SS (the same
+heap path as the sign-off). Two items stay open in `signoff/pending`: the agreement
+of the tile's views with flat timing is outside 5 ps at some tile pins (flat timing
+passes at all of them), and the locked limits load each SRAM with 8.05 mW in the
+drop analysis where the requirements assume 2 mW. `make handoff` built and read back
+every hand-off view from P12h's databases (run P13c). The RTL is frozen
+(specification, section 10). Release 1.0 is built from commit `e55dd99`. Figures come
+from the runs named in `runs/runs.rst`. Figures of the top rest on the SRAMs'
+typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P12h |
-| Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P12h |
-| Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, top, P12h |
-| Mutants caught | 85% and 70% | 96.7% and 100% (top) | sign-off `mutants`, P12h |
-| Tile sign-off | SIGNOFF PASS | PASS | run P11e (P10c with `--release`) |
-| Tile setup, routed | met at SS | +30.3 ps (SS), +248.4 ps (TT), +327.1 ps (FF) | run P10c, same tile as P11e |
-| Tile hold, routed | met | +7.8 ps (FF), +16.2 ps (TT), +29.9 ps (SS) | run P10c, same tile as P11e |
-| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P10c, same tile as P11e |
-| Tile DRC and router markers | none | pass, 0 | run P11e |
-| Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | run P12h's `make vt-mix`, final netlist of P11e |
-| Top sign-off | SIGNOFF PASS | PASS: 28 passed; with `--release` 29 passed | run P12h |
-| Top setup, routed, func | met | +0.8 ps (SS), +157.6 ps (TT), +223.6 ps (FF) | run P12h (P11g: -237.7 ps) |
-| Top setup, shift | met | +4,482.7 ps (SS), +4,633.2 ps (TT), +4,718.7 ps (FF) | run P12h |
-| Top hold, routed, both modes | met | +5.0 ps (FF), +13.3 ps (TT), +16.3 ps (SS) | run P12h (P11g: -2.1 ps) |
-| Top slew and capacitance | Liberty's limits | met (worst slew 0.3195 ns against 0.32 ns) | run P12h (P11g: 7 pins over) |
-| Top static IR drop | 2.0% | 1.34% (VDD), 1.72% (VSS) | run P12h |
-| Flat timing | met at SS and FF | func: setup -2.6 ps (SS), +222.0 ps (FF), hold +16.3 ps (SS), +5.0 ps (FF); shift: setup +4,487.9 ps (SS), +4,720.6 ps (FF), hold +29.6 ps (SS), +5.9 ps (FF) | `make flat-timing`, run P12h |
-| Port register skew | 45.5 ps | 41.3 ps (SS), 37.6 ps (TT) | run P12h |
-| core_clk to cfg_clk skew at the crossing registers | stated | 14.1 ps (SS), 18.3 ps (FF), after the tree | run P11g (same tree in P12h) |
-| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P12h |
-| Gate-level simulation | both levels | pass | runs P11e (tile) and P12h (top) |
-| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P12h's own checks |
-| Die outline | at most 41,574 um2 | 353.160 x 117.720 um (41,574 um2) | run P12h, locked goal |
-| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.7% SLVT, 35.9% RVT (block 1.2%, 33.4%) | run P12h, final netlist |
-| Named paths after Vt recovery | met | heap level 2 +18.8 ps, merge compare-and-pop +30.5 ps, heap root compare +59.1 ps, threshold relay +18.7 ps setup at SS; hold met at SS and FF | `make vt-mix`, run P12h |
-| Top power, sustained workload | | 64.9 mW | run P12h |
+| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P13b |
+| Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P13b |
+| Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, both levels, P13b |
+| Mutants caught | 85% and 70% | 96.7% and 100% (top), 100% and 100% (tile) | sign-off `mutants`, P13b |
+| Tile sign-off | SIGNOFF PASS | PASS, 25 passed | run P13b (`make signoff` from a clean checkout; the tile is byte for byte that of P10c and P11e) |
+| Tile setup, routed | met at SS | +30.3 ps (SS), +248.4 ps (TT), +327.1 ps (FF) | run P13b |
+| Tile hold, routed | met | +7.8 ps (FF), +16.2 ps (TT), +29.9 ps (SS) | run P13b |
+| Tile static IR drop | 1.0% | 0.24% (VDD), 0.23% (VSS) | run P13b |
+| Tile DRC and router markers | none | pass, 0 | run P13b |
+| Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | `make vt-mix`, run P13b |
+| Top sign-off | SIGNOFF PASS | PASS, 28 passed | run P13b (`make signoff` from a clean checkout) |
+| Top setup, routed, func | met | +0.9 ps (SS), +157.1 ps (TT), +224.7 ps (FF) | run P13b (P11g: -237.7 ps) |
+| Top setup, shift | met | +4,482.7 ps (SS), +4,633.2 ps (TT), +4,718.7 ps (FF) | run P13b |
+| Top hold, routed, both modes | met | +5.0 ps (FF), +14.1 ps (TT), +16.4 ps (SS) | run P13b (P11g: -2.1 ps) |
+| Top slew and capacitance | Liberty's limits | met (worst slew 0.3195 ns against 0.32 ns) | run P13b |
+| Top static IR drop | 2.0% | 1.34% (VDD), 1.72% (VSS) | run P13b |
+| Flat timing | met at SS and FF | func: setup +0.9 ps (SS), +222.8 ps (FF), hold +16.4 ps (SS), +5.0 ps (FF); shift: setup +4,487.9 ps (SS), +4,720.6 ps (FF), hold +29.7 ps (SS), +5.9 ps (FF) | `make flat-timing` in run P13b (P12h: -2.6 ps func SS) |
+| Port register skew | 45.5 ps | 41.3 ps (SS), 37.5 ps (TT), 34.2 ps (FF) | run P13b |
+| core_clk to cfg_clk skew at the crossing registers | stated | 14.1 ps (SS), 18.3 ps (FF), after the tree | run P11g (P13b's clock tree report is the same, line for line) |
+| Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P13b |
+| Gate-level simulation | both levels | pass | run P13b |
+| Scan flush, final netlists | every chain | 3 tile and 32 top chains pass | run P13b's own checks |
+| Die outline | at most 41,574 um2 | 353.160 x 117.720 um (41,574 um2) | run P13b, locked goal |
+| Top Vt mix | SLVT at most 35%, RVT at least 30% | 1.7% SLVT, 35.9% RVT (block 1.2%, 33.4%) | `make vt-mix`, run P13b |
+| Named paths after Vt recovery | met | heap level 2 +18.8 ps, merge compare-and-pop +30.5 ps, heap root compare +59.1 ps, threshold relay +18.8 ps setup at SS; hold met at SS and FF | `make vt-mix`, run P13b |
+| Top power, sustained workload | | 64.9 mW | run P13b |
 
-What P12 changed, with the run record `runs/p12_closure.rst`:
+What P13 changed, with the run record `runs/p13_closure.rst`:
 
-- A last ECO after the net renaming (`flow/last_eco_top.tcl`, `make top-last-eco`)
-  reads the routed database with an extraction written in a session of its own,
-  repairs slew, setup to 10 ps and hold to 5 ps, legalizes only the cells that it
-  adds or resizes and routes only the nets whose pins changed or moved; every other
-  wire stays. It runs in two rounds. On P11g's database the first round resized 127
-  cells (106 of them a Vt swap to LVT), cloned one, added 7 repeaters and 43 hold
-  buffers and routed 151 nets again (-8.8 ps after it); the second swapped 32 and
-  added 5 hold buffers (23 nets): setup at SS from -237.7 to +0.8 ps, hold at FF from
-  -2.1 to +5.0 ps, no slew miss.
-- Two placements of the merge root's output register beside the root were tried
-  and not kept: held over tile 7 (P12a), the root overflowed the global route there
-  (144 units); held at the root's own span (P12b), the column's reset register went
-  with it into the merge band and the ECO's reroute left -278.4 ps. An ECO that
-  keeps the global routes stopped at its first buffer removal (GRT-0703, P12c).
-- The feeder regions of P9d turned out to constrain nothing (regions without a
-  group, which this placer does not read; see the weaknesses).
+- The cause of the flat miss: the tile's view gives each input pin one setup value,
+  computed at the tile SDC's input transitions (20 ps data, 40 ps clock), while the
+  top drives tile 4's `in_valid` at 33 ps and the tile's clock pin at 19 ps; at those
+  transitions the tile's own timing gives 482.6 ps of setup at the pin where the view
+  gives 472.0 ps. The path starts at a feeder's scan register, which the resizer may
+  not touch (`dont_use SDF*`), so no round of P12h's last ECO changed it.
+- The last ECO now adds 13 ps (the largest view-over-flat difference at the feeder
+  inputs in P12h) to the setup uncertainty at the tiles' clock pins
+  (`flow/tile_input_margin.tcl`, which checks that the slack of the worst path into a
+  tile moves by exactly that much, and was seen to stop on a wrong base), and gives a
+  launching scan register its SLVT twin where a setup path from it stays under the
+  margin and its functional hold stays at 5 ps or more. In P13a and P13b it swapped
+  one register, tile 4's `tile_valid`: `in_valid` from -3.0 to +14.2 ps with the
+  margin; the rest of both rounds repeated P12h's.
 
-Open, each in `signoff/pending` with its figure: flat timing at SS in functional
-mode, -2.6 ps at tile 4's filter row counter behind its `in_valid` pin, which the
-top reads at +10.0 ps through the tile's view (12.6 ps above flat timing); the
-agreement of the tile's views with flat timing at the tile pins (`make
-view-agreement`, run P12h, func): at SS 437 checks near zero slack differ by more
-than 5 ps, up to -44.0 ps of setup at tile 6's `out_ready` and -23.3 ps of hold at
-the tile outputs, flat below the view; at FF 886 differ, up to 15.3 ps; the SRAM power that the locked limits use for the drop (8.05 mW an SRAM
-against the requirements' 2 mW). The next step for flat timing is to repair the top's
-side of the tiles' input paths to a margin that covers the views' optimism. `make
-signoff` from a clean checkout and `make handoff` have not run on this flow.
+What P12 changed (record `runs/p12_closure.rst`): the last ECO after the net renaming
+(`flow/last_eco_top.tcl`, `make top-last-eco`), which repairs slew, setup to 10 ps and
+hold to 5 ps on the routed database from an extraction of its own, legalizes only the
+cells that it adds or resizes and routes only the nets that they change, in two
+rounds; it took P11g's top from -237.7 to +0.8 ps of setup at SS and from -2.1 to
++5.0 ps of hold at FF. Two placements of the merge root's output register (P12a,
+P12b) and an ECO that keeps the global routes (P12c) were tried and not kept.
 
-Known weaknesses: the top's setup at SS keeps only +0.8 ps (P12h), at a level-4
+Open, each in `signoff/pending` with its figure: the agreement of the tile's views
+with flat timing at the tile pins (`make view-agreement`, run P13a, func): at SS the
+largest differences are at tile 6's `out_ready` (setup, flat below the view, where a
+top INVx1 drives the pin at 175 ps) and at the tile outputs (hold, flat below the
+view, since the view's one clock-to-output table comes from the late analysis); the
+SRAM power that the locked limits use for the drop (8.05 mW an SRAM against the
+requirements' 2 mW). The next step for the views is a view writer that builds check
+tables over the data and clock transitions and an early clock-to-output of its own;
+it changes the top's inputs from synthesis on.
+
+Known weaknesses: the top's setup at SS keeps only +0.9 ps (P13b), at a level-4
 SRAM's read into level 3, whose SRAM clock leaf arrives late on the register tree;
 the relay's reset value of query 3's run flag is a surviving mutant, which the bench
 cannot reach from the ports (the flag is set for one cycle in which no credit is
@@ -113,7 +116,11 @@ at; the last ECO's retry on a pin without access (DRT-1231) has not been exercis
 since no run stopped there; its hold repair runs after its setup repair without the
 setup margin, so a round can end under that margin (the first round of P12h did);
 it leaves buffer removal to the timing ECO, since the resizer crashed weighing one
-in P12g.
+in P12g; its margin at the tiles' inputs is one figure for every tile pin, 13 ps,
+which covers the feeder inputs but not tile 6's `out_ready`, where the view reads
+44.1 ps above flat timing (flat timing meets it at +38.8 ps, P13a); its swap of a
+launch register checks that register's functional hold alone and leaves its
+shift-mode hold to the hold repair that follows.
 
 ## Layout of the repository
 
@@ -148,10 +155,11 @@ Each stage of the flow is a make target (`make tile-place`, `make top-route`,
 `make top-gds`). A stage reruns only when the content of its inputs changes.
 `make signoff` builds both levels to GDS, runs the sign-off command on each, and
 then the bump check, the scan flush, the reset X check, the Vt mix and flat timing
-at SS and FF in both modes on the final netlists. It took about three and a half
-hours from a clean checkout (run P10c), and two hours from the top's clock tree
-stage on (run P11g); it runs outside CI. The top's last ECO, in two rounds, and its
-final outputs took 41 minutes on P11g's database (run P12h).
+at SS and FF in both modes on the final netlists. From a clean checkout with an
+empty build folder it took 2 hours 56 minutes on this machine (run P13b, 15 cores,
+stages at 4 threads and detailed routing and the timing ECO at 8, sign-off at
+`-j 8`); it runs outside CI. The tile's stages took 28 minutes, the top's up to its
+final outputs 2 hours, and the two sign-off runs with the own checks 28 minutes.
 
 `make handoff` builds the hand-off views from the signed-off databases after
 `make signoff`, one folder a level in `build/handoff/tks_tile` and
@@ -164,4 +172,7 @@ as plain values, the pin-order file, setup and hold reports for each mode and co
 same target: the GDS in KLayout, the LEF and Liberty under a wrapper, and the
 netlists, SPEF and SDC in sta. `make handoff-check-fails` shows the read-back
 rejecting a LEF without supply pins and a truncated Liberty. None of these files is
-committed, and the target has run only on the P8 top and the P9a tile.
+committed. The target last ran on P12h's databases (the tile of P11e), in a
+checkout of commit `49639e5` whose hand-off scripts are those of `e55dd99`: every view
+built and read back in 24.6 minutes, and `make handoff-check-fails` rejected both bad
+inputs (run P13c). It has not run on P13b's databases.
