@@ -146,8 +146,16 @@ view in 24.6 minutes::
 The 111 drivers without a load in the top's SPEF drive nets with no other pin,
 which the check confirms one by one. ``make handoff-check-fails`` then rejected
 the top's LEF without its supply pins and a Liberty view cut at line 2,000
-(``[ERROR STA-0164] ... tks_top_FF.lib line 2001, syntax error``). The views of
-P13b's databases were not built.
+(``[ERROR STA-0164] ... tks_top_FF.lib line 2001, syntax error``).
+
+P13d: the hand-off views of P13b
+================================
+
+``make handoff`` and then ``make handoff-check-fails`` in P13b's checkout after its
+``make signoff``: every view built and read back (20 minutes with the failing case), with the lines of
+P13c but for the cell counts of the top (97,306 cells, 47,703 of them taps, fill and
+decap; 49,603 in the logical netlist, one cell fewer than P12h), and both bad
+inputs were rejected.
 
 P13b: make signoff from a clean checkout
 ========================================
@@ -204,6 +212,11 @@ P13a, and every sign-off figure is P13a's.
    flat, func              setup +0.9 ps SS, +222.8 ps FF; hold +16.4 ps SS, +5.0 ps FF
    flat, shift             setup +4,487.9 ps SS, +4,720.6 ps FF; hold +29.7 ps SS, +5.9 ps FF
    ======================  ==================================================================
+
+With ``--release``, each with an ``--out`` of its own, on P13b's databases::
+
+   SIGNOFF PASS tks_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tks_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Worst paths of each mode and corner are in ``p13b_paths.txt``. The Vt mix of the
 final netlists is P12h's: tile 32.0% RVT and 1.0% SLVT, top 35.9% and 1.7% (one more

@@ -77,6 +77,7 @@ extracted. Empty cells were not measured.
    P13b  tks_tile  sign-off (PASS)     +30.3   0.0     +7.8               0    1,839     ``p13_closure.rst``
    P13b  tks_top   sign-off (PASS)     +0.9    0.0     +5.0               0    7,168     ``p13_closure.rst``
    P13c  both      hand-off views                                                        ``p13_closure.rst``
+   P13d  both      hand-off views                                                        ``p13_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -88,7 +89,7 @@ the last ECO, before sign-off, and P12h is its sign-off; P12d's figures are the
 stage's own check, which then read its in-session extraction alone (see the record).
 P13a is the sign-off of the last ECO with the tile-input margin on P11g's
 database, run without a tile sign-off in its folder (it failed ``levels`` and
-``record`` for that alone); P13b is ``make signoff`` from a clean checkout, and P13c
-``make handoff`` on P12h's databases.
+``record`` for that alone); P13b is ``make signoff`` from a clean checkout, P13c
+``make handoff`` on P12h's databases and P13d ``make handoff`` after P13b in its checkout.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's
 database; the stage's own report, with ``scan_en`` free, reads -417.1 ps.

@@ -15,16 +15,16 @@ SRAMs, the results stream and an AXI4-Lite register file.
 Both levels of release 1.0 sign off, and so does flat timing. `make signoff` ran
 once as one command from a clean checkout of commit `e55dd99` with an empty build
 folder (run P13b): `SIGNOFF PASS tks_tile`, `SIGNOFF PASS tks_top`, and every own
-check passes, flat timing at SS and FF in both modes among them. P13 gave the top's
-last ECO a 13 ps setup margin at the tiles' input pins, where the tile's view reads
-up to 13.0 ps better than flat timing, and let it give a launching scan register its
-SLVT twin: the miss of P12h at tile 4's filter, behind its `in_valid` pin, went from
--2.6 to a met path, and flat timing now reads +0.9 ps of setup at SS (the same
-heap path as the sign-off). Two items stay open in `signoff/pending`: the agreement
+check passes, flat timing at SS and FF in both modes among them; with `--release`
+both levels pass too. P13 gave the top's last ECO a 13 ps setup margin at the tiles'
+input pins, where the tile's view reads up to 13.0 ps better than flat timing, and
+let it give a launching scan register its SLVT twin: the miss of P12h at tile 4's
+filter, behind its `in_valid` pin, went from -2.6 ps to +13.8 ps, and flat timing now
+reads +0.9 ps of setup at SS (the same heap path as the sign-off). Two items stay open in `signoff/pending`: the agreement
 of the tile's views with flat timing is outside 5 ps at some tile pins (flat timing
 passes at all of them), and the locked limits load each SRAM with 8.05 mW in the
-drop analysis where the requirements assume 2 mW. `make handoff` built and read back
-every hand-off view from P12h's databases (run P13c). The RTL is frozen
+drop analysis where the requirements assume 2 mW. `make handoff` then built and read
+back every hand-off view in the same checkout (run P13d). The RTL is frozen
 (specification, section 10). Release 1.0 is built from commit `e55dd99`. Figures come
 from the runs named in `runs/runs.rst`. Figures of the top rest on the SRAMs'
 typical-only Liberty and are estimates.
@@ -42,6 +42,7 @@ typical-only Liberty and are estimates.
 | Tile DRC and router markers | none | pass, 0 | run P13b |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | `make vt-mix`, run P13b |
 | Top sign-off | SIGNOFF PASS | PASS, 28 passed | run P13b (`make signoff` from a clean checkout) |
+| Release bars (`--release`) | SIGNOFF PASS | tile PASS, 26 passed; top PASS, 29 passed | run P13b's databases, `--out` of their own |
 | Top setup, routed, func | met | +0.9 ps (SS), +157.1 ps (TT), +224.7 ps (FF) | run P13b (P11g: -237.7 ps) |
 | Top setup, shift | met | +4,482.7 ps (SS), +4,633.2 ps (TT), +4,718.7 ps (FF) | run P13b |
 | Top hold, routed, both modes | met | +5.0 ps (FF), +14.1 ps (TT), +16.4 ps (SS) | run P13b (P11g: -2.1 ps) |
@@ -172,7 +173,6 @@ as plain values, the pin-order file, setup and hold reports for each mode and co
 same target: the GDS in KLayout, the LEF and Liberty under a wrapper, and the
 netlists, SPEF and SDC in sta. `make handoff-check-fails` shows the read-back
 rejecting a LEF without supply pins and a truncated Liberty. None of these files is
-committed. The target last ran on P12h's databases (the tile of P11e), in a
-checkout of commit `49639e5` whose hand-off scripts are those of `e55dd99`: every view
-built and read back in 24.6 minutes, and `make handoff-check-fails` rejected both bad
-inputs (run P13c). It has not run on P13b's databases.
+committed. It ran after `make signoff` in the clean checkout of run P13b: every view
+built and read back, and `make handoff-check-fails` rejected both bad
+inputs, in 20 minutes together (run P13d; the same on P12h's databases in run P13c).
