@@ -13,10 +13,10 @@ STAGE     := python3 scripts/stage.py
 OPENROAD  := openroad -no_init -no_splash -threads 4 -exit
 YOSYS     := yosys -c
 
-.PHONY: all ci ci-flow tile tile-synth tile-floorplan tile-pins tile-tapcell tile-pdn tile-scan-replace \
+.PHONY: all ci ci-flow tile tile-synth tile-floorplan tile-pins tile-tapcell tile-pdn tile-spares tile-scan-replace \
         tile-global-place tile-scan-stitch tile-place tile-image tile-check-floorplan \
         tile-cts tile-global-route tile-route tile-final tile-vt tile-final-outputs tile-final-image tile-gds tile-views \
-        tile-check-floorplan-fails top top-views top-synth top-floorplan top-pins top-tapcell top-pdn \
+        tile-check-floorplan-fails top top-views top-synth top-floorplan top-pins top-tapcell top-pdn top-spares \
         top-scan-replace top-global-place top-scan-stitch top-place top-image top-tile-latency top-cts \
         top-global-route top-route top-final top-final-outputs top-vt top-eco top-net-names top-last-eco top-final-image top-gds clean-tile clean-top
 
@@ -76,9 +76,16 @@ tile-pdn: tile-tapcell
 	    --outputs $(TILE)/5_pdn.odb \
 	    -- $(TILE_ENV) $(OPENROAD) flow/pdn_tile.tcl
 
-tile-scan-replace: tile-pdn
+# Spare cell groups, placed and locked before global placement
+tile-spares: tile-pdn
+	$(STAGE) $(TILE)/5_spares.stamp --log $(TILE)/logs/5_spares.log \
+	    --inputs $(TILE)/5_pdn.odb flow/spares.tcl $(TILE_COMMON) \
+	    --outputs $(TILE)/5_spares.odb $(TILE)/reports/5_spares.rpt \
+	    -- $(TILE_ENV) $(OPENROAD) flow/spares.tcl
+
+tile-scan-replace: tile-spares
 	$(STAGE) $(TILE)/6_scan_replace.stamp --log $(TILE)/logs/6_scan_replace.log \
-	    --inputs $(TILE)/5_pdn.odb flow/scan_replace.tcl $(TILE_COMMON) \
+	    --inputs $(TILE)/5_spares.odb flow/scan_replace.tcl $(TILE_COMMON) \
 	    --outputs $(TILE)/6_scan_replace.odb \
 	    -- $(TILE_ENV) $(OPENROAD) flow/scan_replace.tcl
 
@@ -276,9 +283,16 @@ top-check-bumps-fails: top-pdn
 	    echo "check_bumps passed a point off its strap"; exit 1; fi
 	grep "lies on no M9 strap of VDD" $(TOP)/reports/check_bumps_fails.log
 
-top-scan-replace: top-pdn
+# Spare cell groups, placed and locked before global placement
+top-spares: top-pdn
+	$(STAGE) $(TOP)/5_spares.stamp --log $(TOP)/logs/5_spares.log \
+	    --inputs $(TOP)/5_pdn.odb flow/spares.tcl $(TOP_COMMON) \
+	    --outputs $(TOP)/5_spares.odb $(TOP)/reports/5_spares.rpt \
+	    -- $(TOP_ENV) $(OPENROAD) flow/spares.tcl
+
+top-scan-replace: top-spares
 	$(STAGE) $(TOP)/6_scan_replace.stamp --log $(TOP)/logs/6_scan_replace.log \
-	    --inputs $(TOP)/5_pdn.odb flow/scan_replace.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/5_spares.odb flow/scan_replace.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/6_scan_replace.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/scan_replace.tcl
 

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
-read_stage 5_pdn
+read_stage 5_spares
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
