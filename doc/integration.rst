@@ -199,22 +199,23 @@ should change only while both clocks are stopped. A chain with an odd number of
 flip-flops ends in an inverter, so no chain inverts its data from end to end.
 
 The chains and their lengths are listed below. The lengths of the tile chains are the
-same in all eight copies. All lengths come from the scan stitch of run P10c.
+same in all eight copies. All lengths come from the scan stitch of run P14s, with
+the spare flip-flops of section 9.
 
 .. table:: Scan chains
 
    ==================  ========  ==================  ===========================================
    Chains              Clock     Flip-flops          Pins on the north edge
    ==================  ========  ==================  ===========================================
-   3t, 3t+1, 3t+2      core_clk  892, 892, 891       ``scan_in`` and ``scan_out`` 0 to 11 west
+   3t, 3t+1, 3t+2      core_clk  898, 896, 897       ``scan_in`` and ``scan_out`` 0 to 11 west
    for tile t                                        of core_clk, 12 to 23 east of it
-   24, 25, 26, 28, 29  core_clk  1,277 each          east of core_clk, after the tile chains
-   27, 30              core_clk  1,278 each          east of core_clk, after the tile chains
+   24, 25, 26, 28, 29  core_clk  1,285 each          east of core_clk, after the tile chains
+   27, 30              core_clk  1,286 each          east of core_clk, after the tile chains
    31                  cfg_clk   136                 east of core_clk, last
    ==================  ========  ==================  ===========================================
 
-The longest chain holds 1,278 flip-flops, so one load takes 1,278 shift cycles,
-12.78 us at 100 MHz. The scan flush of run P10c shifted a pattern through the 32 chains of that run's
+The longest chain holds 1,286 flip-flops, so one load takes 1,286 shift cycles,
+12.86 us at 100 MHz. The scan flush of run P10c shifted a pattern through the 32 chains of that run's
 final top netlist and passed.
 
 5. Power
@@ -397,3 +398,91 @@ filters, inside the design only in builds with ``INTERNAL_PROBES``, which the si
 does not set, and it checks the update edge of the filter at the ports in all runs.
 Synthesis merges the equal run and abort registers of the feeders across the banks
 into one set, which is placed with the feeder of bank 0.
+
+9. Spare cells
+==============
+
+Both levels hold groups of spare cells for a fix in the metal layers alone
+(specification, section 5.4). Every group has the same 11 cells, all RVT, named after
+the group (``G`` below). Each cell has a TIELOx1 to its right, named after it with
+``_tie``, whose net (named with ``_low``) holds all of the cell's inputs low. The
+outputs of the combinational spares are open. The two flip-flops hold D low, are clocked
+from core_clk and lie on the scan chains of section 4. The cells are locked, and
+the combinational spares, the ties and the tie nets are marked do-not-touch, so that
+no later step moves, resizes or removes them. The locations below are the lower left
+corners of the cells, from the spare stage of run P14s.
+
+.. table:: Cells of a spare group, offset from the group's corner
+
+   ================  ====================  ==========  ==========
+   Instance          Cell                  x um        y um
+   ================  ====================  ==========  ==========
+   G_flop0           SDFHx1_ASAP7_75t_R    0.000       0.000
+   G_flop1           SDFHx1_ASAP7_75t_R    1.512       0.000
+   G_inv0            INVx2_ASAP7_75t_R     0.000       0.270
+   G_inv1            INVx2_ASAP7_75t_R     0.378       0.270
+   G_buf             BUFx4_ASAP7_75t_R     0.756       0.270
+   G_nand            NAND2x1_ASAP7_75t_R   1.296       0.270
+   G_nor             NOR2x1_ASAP7_75t_R    1.782       0.270
+   G_aoi             AOI22x1_ASAP7_75t_R   0.000       0.540
+   G_oai             OAI22x1_ASAP7_75t_R   0.702       0.540
+   G_xor             XOR2x1_ASAP7_75t_R    1.404       0.540
+   G_mux             AO22x1_ASAP7_75t_R    2.214       0.540
+   ================  ====================  ==========  ==========
+
+The tile holds eight groups, two columns of four, whose corners are listed below in
+the tile's own frame. All eight tiles of the top hold them alike, so tile 3's spare
+NAND2 of group 5 is ``spare5_nand`` inside ``g_bank[3].u_tile``.
+
+.. table:: Spare groups of the tile
+
+   ================  ==========  ==========  ============================
+   Group             x um        y um        Place
+   ================  ==========  ==========  ============================
+   spare0            6.804       12.420      tile core
+   spare1            21.276      12.420      tile core
+   spare2            6.804       35.910      tile core
+   spare3            21.276      35.910      tile core
+   spare4            6.804       59.400      tile core
+   spare5            21.276      59.400      tile core
+   spare6            6.804       82.890      tile core
+   spare7            21.276      82.890      tile core
+   ================  ==========  ==========  ============================
+
+The top holds 28 groups: one in the feeder strip under each tile, one in the merge
+band over it, and twelve in the east column.
+
+.. table:: Spare groups of the top
+
+   ================  ==========  ==========  ============================
+   Group             x um        y um        Place
+   ================  ==========  ==========  ============================
+   spare_strip0      15.336      4.320       feeder strip, under tile 0
+   spare_strip1      47.952      4.320       feeder strip, under tile 1
+   spare_strip2      81.864      4.320       feeder strip, under tile 2
+   spare_strip3      115.128     4.320       feeder strip, under tile 3
+   spare_strip4      147.744     4.320       feeder strip, under tile 4
+   spare_strip5      181.656     4.320       feeder strip, under tile 5
+   spare_strip6      214.920     4.320       feeder strip, under tile 6
+   spare_strip7      247.536     4.320       feeder strip, under tile 7
+   spare_band0       15.336      110.160     merge band, over tile 0
+   spare_band1       47.952      110.160     merge band, over tile 1
+   spare_band2       81.864      110.160     merge band, over tile 2
+   spare_band3       115.128     110.160     merge band, over tile 3
+   spare_band4       147.744     110.160     merge band, over tile 4
+   spare_band5       181.656     110.160     merge band, over tile 5
+   spare_band6       214.920     110.160     merge band, over tile 6
+   spare_band7       247.536     110.160     merge band, over tile 7
+   spare_column0     279.018     15.120      east column
+   spare_column1     307.638     15.120      east column
+   spare_column2     336.258     15.120      east column
+   spare_column3     279.018     44.010      east column
+   spare_column4     307.638     44.010      east column
+   spare_column5     336.258     44.010      east column
+   spare_column6     279.018     72.900      east column
+   spare_column7     307.638     72.900      east column
+   spare_column8     336.258     72.900      east column
+   spare_column9     279.018     101.790     east column
+   spare_column10    307.638     101.790     east column
+   spare_column11    336.258     101.790     east column
+   ================  ==========  ==========  ============================

@@ -262,6 +262,63 @@ pin-order file of the project gives the exact order, and the floorplan reads it.
 Tiles route on M1 to M6, with supply pins on M6. The top routes signals on M1 to
 M7, and M7 crosses the tiles. M8 and M9 carry power only.
 
+5.4 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a logic fix can be made by a change
+of the metal layers alone. A group holds the cells below, all in RVT for their
+leakage. Each cell has its own TIELOx1 beside it, which holds all of its inputs low
+and is cut away by the fix that uses the cell. The outputs of the combinational
+spares are left open. The spare flip-flops hold D low, are clocked from core_clk's
+tree and are stitched into the scan chains like every other flip-flop. The mix
+covers the usual small fix: a register with two or three gates of next-state logic,
+an inversion and a select. Flip-flops make up 29% of the tile's cells, and the
+groups give them 2 of 11 spares, since a fix more often changes logic than adds
+state.
+
+.. table:: Cells of one spare group
+
+   ==========  =====  ====================================================
+   Cell        Count  Use
+   ==========  =====  ====================================================
+   SDFHx1      2      a register added or split off
+   INVx2       2      inversion, the select of the multiplexer
+   BUFx4       1      a repeater or a delay
+   NAND2x1     1      two-input logic
+   NOR2x1      1      two-input logic
+   AOI22x1     1      and-or logic, a gated select
+   OAI22x1     1      or-and logic
+   XOR2x1      1      a compare or a parity bit
+   AO22x1      1      a 2:1 multiplexer with one inverter, since the kit
+                      has no multiplexer cell
+   ==========  =====  ====================================================
+
+A group thus holds 11 spare cells and 11 ties in three rows and 3.02 um of width. The
+count is set near 1% of the level's cells, and the groups are spread so that every
+point of the tile's core and of the top's strip, band and column lies within 17 um
+of a group's centre along each axis. The channels between the tiles are the
+exception, up to 54 um from a group, and a fix there takes a spare from the strip
+or the band. In
+the tile, two columns of four groups divide the core into cells of 14.5 x 23.5 um. At
+the top, one group stands in the feeder strip under each tile and one in the merge
+band over it, 33.3 um apart, and the east column holds a grid of three by four at a
+pitch of 28.6 x 28.9 um. Each group is placed at the free sites nearest its
+centre, clear of taps and macros, and locked there before global placement. The
+spare flip-flops lengthen the tile's three chains by 16 flip-flops in all and the
+top's seven core_clk chains by 56, far below 1,500 a chain. Unlike most
+flip-flops, which sit behind clock gates, the spares are clocked on every cycle.
+With their share of the tree they raised the tile's power on the sign-off workload
+from 1.094 mW (run P13b) to 1.167 mW (run P14s), mostly in the clock.
+
+.. table:: Spare cells per level
+
+   ========  ======  ======  ==========  ===================  =====================
+   Level     Groups  Spares  Flip-flops  Level's cells, P13b  Farthest point, x, y
+   ========  ======  ======  ==========  ===================  =====================
+   tks_tile  8       88      16          9,365 (0.94%)        7.2 um, 11.7 um
+   tks_top   28      308     56          36,365 (0.85%)       16.6 um, 14.4 um
+   ========  ======  ======  ==========  ===================  =====================
+
 6. Power
 ========
 
