@@ -32,7 +32,7 @@ ci-flow: tile-place tile-check-floorplan tile-check-floorplan-fails
 # Both levels from their committed sources to GDS, the sign-off command on
 # each, then the scan flush, the reset X check and flat timing on the final
 # netlists. It takes hours and runs outside CI.
-.PHONY: signoff flat-timing view-agreement
+.PHONY: signoff flat-timing
 
 signoff:
 	bash scripts/signoff.sh
@@ -165,23 +165,31 @@ tile-gds: tile-final-outputs
 	    -- $(PYTHON_EXE) flow/stream.py --def $(TILE)/final.def --top tks_tile \
 	       --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) --out $(TILE)/final.gds
 
-# Hand-off views for the top, one corner a session
+# Hand-off views for the top, one corner a session, from the SDC without
+# driving cells and port delays that handoff_sdc.tcl writes
 TILE_VIEWS       := $(TILE)/views
-TILE_VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef $(TILE)/final.v flow/views.tcl $(TILE_COMMON)
+TILE_VIEW_SDC    := $(TILE_VIEWS)/tks_tile_views.sdc
+TILE_VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef $(TILE)/final.v $(TILE_VIEW_SDC) flow/views.tcl $(TILE_COMMON)
+TILE_VIEW_ENV    := $(TILE_ENV) VIEW_SDC=$(TILE_VIEW_SDC)
 
 tile-views: tile-final-outputs
+	$(STAGE) $(TILE_VIEWS)/sdc.stamp --log $(TILE)/logs/views_sdc.log \
+	    --inputs $(TILE)/final.odb $(TILE)/final.spef flow/handoff_sdc.tcl $(TILE_COMMON) \
+	    --outputs $(TILE_VIEW_SDC) \
+	    -- $(TILE_ENV) MODE=views DATABASE=$(TILE)/final.odb SPEF=$(TILE)/final.spef OUTPUT=$(TILE_VIEW_SDC) \
+	       $(OPENROAD) flow/handoff_sdc.tcl
 	$(STAGE) $(TILE_VIEWS)/SS.stamp --log $(TILE)/logs/views_SS.log \
 	    --inputs $(TILE_VIEW_INPUTS) \
 	    --outputs $(TILE_VIEWS)/tks_tile.lef $(TILE_VIEWS)/tks_tile_SS.lib $(TILE_VIEWS)/tks_tile.v \
-	    -- $(TILE_ENV) CORNER=SS $(OPENROAD) flow/views.tcl
+	    -- $(TILE_VIEW_ENV) CORNER=SS $(OPENROAD) flow/views.tcl
 	$(STAGE) $(TILE_VIEWS)/FF.stamp --log $(TILE)/logs/views_FF.log \
 	    --inputs $(TILE_VIEW_INPUTS) \
 	    --outputs $(TILE_VIEWS)/tks_tile_FF.lib \
-	    -- $(TILE_ENV) CORNER=FF $(OPENROAD) flow/views.tcl
+	    -- $(TILE_VIEW_ENV) CORNER=FF $(OPENROAD) flow/views.tcl
 	$(STAGE) $(TILE_VIEWS)/TT.stamp --log $(TILE)/logs/views_TT.log \
 	    --inputs $(TILE_VIEW_INPUTS) \
 	    --outputs $(TILE_VIEWS)/tks_tile_TT.lib \
-	    -- $(TILE_ENV) CORNER=TT $(OPENROAD) flow/views.tcl
+	    -- $(TILE_VIEW_ENV) CORNER=TT $(OPENROAD) flow/views.tcl
 
 # Floorplan and scan targets on the placed tile
 TILE_CHECK := openroad -python -exit scripts/check_floorplan.py --db $(TILE)/9_place.odb \
@@ -464,19 +472,6 @@ vt-mix-fails:
 	    echo "vt_mix passed a netlist with too few RVT cells"; exit 1; fi
 	grep "vt_mix: FAIL tks_tile: RVT" build/signoff/own/vt_mix_bad_netlist.log
 
-# Slack through every tile pin, read through the tile's views and flat; the
-# two must agree within 5 ps near the limit
-VIEW_RUN = env CORNER=$(CORNER) MODE=$(MODE) TILE_OUT=$(TILE_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) TILE_VIEWS=$(TILE_VIEWS)
-
-view-agreement:
-	mkdir -p build/flat_timing
-	$(VIEW_RUN) MODEL=view OUTPUT=build/flat_timing/pins_view_$(MODE)_$(CORNER).tsv \
-	    sta -no_init -no_splash -threads 4 -exit scripts/view_agreement.tcl > build/flat_timing/pins_view_$(MODE)_$(CORNER).log 2>&1
-	$(VIEW_RUN) MODEL=flat OUTPUT=build/flat_timing/pins_flat_$(MODE)_$(CORNER).tsv \
-	    sta -no_init -no_splash -threads 4 -exit scripts/view_agreement.tcl > build/flat_timing/pins_flat_$(MODE)_$(CORNER).log 2>&1
-	python3 scripts/compare_views.py --view build/flat_timing/pins_view_$(MODE)_$(CORNER).tsv \
-	    --flat build/flat_timing/pins_flat_$(MODE)_$(CORNER).tsv --report build/flat_timing/pins_$(MODE)_$(CORNER).rpt
-
 # ---------------------------------------------------------------- scan flush and reset X check
 # Both levels are simulated from their netlists, the top with the tile's own
 # netlist in each tile instance. Pass TILE_NETLIST and TOP_NETLIST to check
@@ -530,3 +525,4 @@ tile-reset-xcheck-fails:
 
 # ---------------------------------------------------------------- hand-off
 include flow/handoff.mk
+include flow/agreement.mk

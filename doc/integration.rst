@@ -136,6 +136,21 @@ a BUFx4_ASAP7_75t_R and load each output with the capacitance that the table giv
 The functional budgets are listed below. In shift mode all budgets are half the 10 ns
 period.
 
+The block's Liberty views give the timing of each input as a table over the
+transitions at the pin and at its clock pin. The die must keep every transition
+within the tables, so the views set these limits as max_transition (specification,
+section 9.4):
+
+.. table:: Transition limits at the pins
+
+   ==========================  ==========
+   Pins                        Limit
+   ==========================  ==========
+   ``core_clk``, ``cfg_clk``   160 ps
+   every other input           320 ps
+   ==========================  ==========
+
+
 .. table:: Port budgets in functional mode
 
    ================  ==================================  ========  ========  ========  ======
@@ -345,8 +360,9 @@ the tile are listed below. In shift mode all budgets are 5 ns.
    ================================================  ======  ========  ========  ========  ======
 
 The sign-off drives each tile input from a BUFx4_ASAP7_75t_R. The timing views of the
-tile are written with input transitions instead (20 ps on the data pins and 40 ps on
-the clock), and their setup and hold values carry the constraints' 5% derates. The top
+tile give each check as a table over the data and clock transitions at the pins,
+with the constraints' 5% derates, and limit the transition at the data pins to
+320 ps and at the clock pin to 160 ps. The top
 repairs hold to the views with 2 ps over the 8 ps of hold uncertainty.
 
 The tile of run P10c meets these budgets with +30.3 ps of setup at SS and +7.8 ps of

@@ -438,33 +438,67 @@ timing only with that much more at the pin, and the tile gives it.
 9.4 Tile timing views
 ---------------------
 
-The top is timed with Liberty views of the routed tile, one corner a session, written
-with input transitions alone (20 ps on data pins, 40 ps on the clock) and no driving
-cell. The view's setup and hold values at the input pins are written again from the
-tile's own timing with the SDC's 5% derates, since the view writer leaves the derates
-out and the top derates only cell delays. In run P8 the writer's value at tile 4's
-``in_valid`` was 447.1 ps against 489.9 ps with the derates, which was most of the
-51 ps by which flat timing read that path worse. The values are computed from an
-input that changes at the clock pin's edge: setup is the period less the worst slack,
-and hold is the worst hold slack negated. Without derates this gives the writer's own
-values to within 0.01 ps at all 168 input pins. The clock-to-output arcs keep the
-writer's tables, which the top's derates scale as flat timing does.
+The top is timed with Liberty views of the routed tile, and a die times the block
+through a Liberty view of the top written in the same way. Each view holds one
+corner and is written in a session of its own. OpenSTA's ``write_timing_model``
+gives the pins, their capacitances and the clock tree arcs. Every check and
+clock-to-output arc is then written again as a table from the level's own timing,
+because the model leaves out the SDC's derates (in run P8 its setup value at tile
+4's ``in_valid`` was 447.1 ps against 489.9 ps with the derates) and gives single
+values where the parent presents a range of slews.
 
-What a view cannot carry is the slew at a pin, since its checks are single values.
-At tile 4's ``in_valid`` a data slew of 60 ps instead of 20 ps moves the setup value
-by 12 ps, and a clock slew of 89 ps instead of 40 ps by -9 ps (run P8). The top
-therefore drives each tile's clock pin from a buffer of its own beside the pin, and
-places each bank's feeder under its tile.
+The setup and hold arcs of each input are tables over the transition at the clock
+pin and the transition at the data pin. An entry is computed from an input that
+changes at its clock pin's edge, with the SDC's 5% derates and no uncertainty. Setup
+is the period less the worst setup slack at the pin, and hold is the worst hold slack
+negated. Paths between the two clocks of the top are cut, and each clock's inputs
+are set in a pass of their own, so that ``scan_en`` carries an arc of each clock. At
+a clock transition of 40 ps and a data transition of 20 ps the tables give the
+single values of the former views to within 0.1 ps at all 168 input pins of the tile.
 
-The routed top of run P12h still drove tile 4's ``in_valid`` at 33 ps and the tile's
-clock pin at 19 ps, and flat timing read the setup checks at the tiles' ``in_valid``
-and ``in_qid`` pins 7.5 to 13.0 ps below the views at SS; at these two slews the
-setup value at ``in_valid`` is 482.6 ps against the view's 472.0 ps. The view has no
-table to carry that, and neither has its clock-to-output for hold, which comes from
-the late analysis. The top's last ECO therefore works to 13 ps more setup at the
-tiles' input pins than elsewhere (its uncertainty at the tiles' clock pins is 43 ps
-in place of 30 ps), and flat timing (``make flat-timing``, at SS and FF in both
-modes) is part of the sign-off of the block.
+The clock-to-output arcs are tables over the clock pin's transition and the output
+load, computed with all derates at 1.0, so that the parent's own derates give its
+early and late arcs. The early analysis also takes the smaller of each cell pin's
+capacitances, and with derates at 1.0 it still reads the tile's clock-to-output
+17 ps shorter than the late one at SS (run P13b). Each output therefore has a late
+arc and an early arc, and the parent's late analysis takes the larger and its early
+analysis the smaller. OpenSTA keeps only the first of two arcs between the same pins,
+so the early arc carries a condition on the clock pin, which is never constant.
+
+The table axes are listed below.
+
+.. table:: Axes of the view tables
+
+   ======================  ======================================  ===============
+   Axis                    Points                                  max_transition
+   ======================  ======================================  ===============
+   Data pin transition     5, 10, 20, 40, 80, 160, 240, 320 ps     320 ps
+   Clock pin transition    5, 10, 20, 40, 80, 160 ps               160 ps
+   Output load             1.44 to 92.16 fF, doubling              none
+   ======================  ======================================  ===============
+
+The ranges come from what the parent can present. In the routed top of run P13b the
+tile's data pins see a median transition of 45 ps at SS (22 ps at FF), and 54 pins
+see more than 160 ps. The slowest are the broadcast ``qclear`` and ``qrun`` nets, up
+to 436 ps at SS. The kit's cell tables and its limit on every net end at 320 ps, so
+the data axis ends there, and each data pin of the view carries a max_transition of
+320 ps, which the parent's repair and slew check then hold it to. The 35 tile pins
+of run P13b above 320 ps at SS were under no limit before and need buffers in the
+next top. The tile's clock pins see 17.1 to 17.8 ps at SS (10.0 to 10.5 ps at FF),
+and the top's own core_clk pin 85 ps at SS from the budgets' BUFx4_ASAP7_75t_R. The
+clock axis ends at 160 ps, with room above both, and the clock pin carries that
+limit. Between points OpenSTA interpolates linearly. At tile 4's ``in_valid``, driven
+at 33 ps with its clock pin at 19 ps, the SS table gives 482.6 ps, the tile's own
+timing at these slews, where the former single value was 472.0 ps.
+
+The views are checked against the netlists at SS and FF in both modes by
+``make view-agreement`` (tile pins in the top, through the views and flat) and
+``make top-agreement`` (top ports under a wrapper, through the top's view and from
+its netlist with the tiles flat, each with the budgets' driver, a BUFx2 and a
+BUFx12f). At every pin within 100 ps of zero slack the two must agree within 5 ps in
+setup and in hold. The views are written with ``scan_en`` free, so they also time
+the scan paths that a mode turns off. These pins are counted and left out of the
+comparison.
 
 10. RTL freeze
 ==============

@@ -5,7 +5,7 @@
 # The inputs are what make signoff leaves: the final databases, the sign-off
 # command's reports, flat timing and the Vt mix. A trial names other inputs
 # and a HANDOFF folder under build/handoff_dev.
-.PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-fails
+.PHONY: handoff handoff-tile handoff-top handoff-top-views handoff-check handoff-check-fails
 
 HANDOFF             ?= build/handoff
 HANDOFF_WORK        := $(HANDOFF)/work
@@ -82,11 +82,11 @@ define handoff_top_view
 	    -- $(HANDOFF_TOP_ENV) CORNER=$(1) VIEW_DIR=$(HANDOFF_TOP_VIEWS) VIEW_DB=$(HANDOFF_TOP_DB) \
 	       VIEW_SPEF=$(HANDOFF_TOP_SPEF) VIEW_NETLIST=$(HANDOFF_TOP_NETLIST) VIEW_SDC=$(HANDOFF_VIEW_SDC) \
 	       $(OPENROAD) flow/views.tcl
-	cp $(HANDOFF_TOP_VIEWS)/tks_top_$(1).lib $(HANDOFF_TOP_VIEWS)/tks_top_$(1)_checks.rpt $(HANDOFF)/tks_top/
 endef
 
-handoff-top:
-	$(call handoff_level,tks_top,$(HANDOFF_TOP_ENV),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SPEF),$(HANDOFF_TOP_GDS),$(TOP_SIGNOFF))
+# The Liberty views alone, which the agreement check of the top reads too
+handoff-top-views:
+	mkdir -p $(HANDOFF_WORK)/tks_top
 	$(STAGE) $(HANDOFF_WORK)/tks_top/sdc_views.stamp --log $(HANDOFF_WORK)/tks_top/sdc_views.log \
 	    --inputs $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) flow/handoff_sdc.tcl flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) \
 	    --outputs $(HANDOFF_VIEW_SDC) \
@@ -95,6 +95,12 @@ handoff-top:
 	$(call handoff_top_view,SS,$(HANDOFF_TOP_VIEWS)/tks_top.lef $(HANDOFF_TOP_VIEWS)/tks_top.v)
 	$(call handoff_top_view,FF)
 	$(call handoff_top_view,TT)
+
+handoff-top: handoff-top-views
+	$(call handoff_level,tks_top,$(HANDOFF_TOP_ENV),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SPEF),$(HANDOFF_TOP_GDS),$(TOP_SIGNOFF))
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_TOP_VIEWS)/tks_top_$$corner.lib $(HANDOFF_TOP_VIEWS)/tks_top_$${corner}_checks.rpt $(HANDOFF)/tks_top/ || exit 1; \
+	done
 	cp $(HANDOFF_TOP_VIEWS)/tks_top.v $(HANDOFF)/tks_top/
 	$(STAGE) $(HANDOFF_WORK)/tks_top/supply_pins.stamp --log $(HANDOFF_WORK)/tks_top/supply_pins.log \
 	    --inputs $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/tks_top.lef flow/handoff_supply_pins.tcl $(TOP_SETTINGS) \

@@ -39,12 +39,15 @@ if {$mode eq "views"} {
 
 write_sdc -no_timestamp $output
 
-# Driving cells out of the views' constraints
+# Driving cells and port delays out of the views' constraints
+# The view writer sets its own port delays. Replacing delays that name a
+# reference pin left that pin's record behind in OpenSTA, and the next
+# timing update crashed on it (top, run P13b).
 if {$mode eq "views"} {
     set file [open $output]
     set lines [split [read $file] "\n"]
     close $file
     set file [open $output w]
-    puts -nonewline $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
+    puts -nonewline $file [join [lsearch -all -inline -not -regexp $lines {^(set_driving_cell|set_input_delay|set_output_delay) }] "\n"]
     close $file
 }

@@ -34,103 +34,262 @@ read_spef $parasitics
 set library $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $library
 
-# ---------------------------------------------------------------- check arcs
-# write_timing_model leaves out the SDC's derates, and the next level derates
-# only cell delays, so the view's setup and hold values at the input pins
-# came out 43 ps optimistic against flat timing (run P8, tile 4's in_valid).
-# Each value is computed again with the derates, from an input that changes
-# at its clock pin's edge and with no uncertainty: setup is the period less
-# the slack, and hold the hold slack negated. Only endpoints of the arc's own
-# clock count, and paths between two clocks are cut, so that each endpoint's
-# worst path is launched by that clock too (the top's scan_en has arcs of
-# both clocks).
-set_clock_uncertainty 0 [all_clocks]
+# ---------------------------------------------------------------- table axes
+# The data axis spans the kit's transition tables up to its 320 ps limit,
+# which the next level's repair already holds every net to. The clock axis
+# stops at 160 ps, the limit that the view sets on each clock pin.
+set data_transitions  {5 10 20 40 80 160 240 320}
+set clock_transitions {5 10 20 40 80 160}
+set loads             {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+
+# ---------------------------------------------------------------- arcs
+# Check and clock-to-output arcs that write_timing_model gave, by pin and clock
 set clocks {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         dict set clocks [get_full_name $source] [get_name $clock]
     }
+}
+set file [open $library]
+set text [read $file]
+close $file
+set checked {}
+set launched {}
+set pin ""
+foreach line [split $text "\n"] {
+    if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} continue
+    regexp {related_pin : "([^"]+)";} $line -> related
+    if {[regexp {timing_type : (\w+);} $line -> type]} {
+        if {$type eq "setup_rising"} {
+            dict lappend checked [dict get $clocks $related] $pin
+        } elseif {$type eq "rising_edge"} {
+            dict lappend launched [dict get $clocks $related] $pin
+        }
+    }
+}
+
+# ---------------------------------------------------------------- analysis
+# Ports are their own endpoints no more, so that a pin's slack is that of its
+# register paths alone, and paths between two clocks are cut, so that each
+# pass sees one clock's endpoints (the top's scan_en has arcs of both). Each
+# port delay is replaced, never unset: unset_input_delay leaves the SDC's
+# reference pins behind, and the next timing update crashed on them.
+set_clock_uncertainty 0 [all_clocks]
+set_false_path -to [all_outputs]
+foreach clock [all_clocks] {
     foreach other [all_clocks] {
         if {$other ne $clock} {
             set_false_path -from $clock -to $other
         }
     }
 }
-proc worst_check {port edge side clock} {
-    set worst ""
-    foreach path [find_timing_paths -${edge}_from $port -path_delay $side \
-                      -group_path_count 10000 -endpoint_path_count 1] {
-        if {[get_property [get_property $path endpoint] is_port]} continue
-        if {[get_name [get_property $path endpoint_clock]] ne $clock} continue
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    return $worst
+set clock_ports [get_ports [dict keys $clocks]]
+set data_ports  [all_inputs -no_clocks]
+set port_of {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    dict set port_of [get_full_name $port] $port
 }
 
-# Start of one pin's arc of a type and clock pin in the view, or -1
-proc arc_start {text pin related type} {
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} { return -1 }
-    set next [string first "pin(" $text [expr {$start + 1}]]
-    if {![regexp -start $start -indices "related_pin : \"$related\";\\s*timing_type : $type;" $text range]} {
-        return -1
+proc property_value {object property} {
+    set value [get_property $object $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "[get_full_name $object] has no $property ($value)"
     }
-    set arc [lindex $range 0]
-    if {$next >= 0 && $arc > $next} { return -1 }
-    return $arc
+    return $value
 }
 
-set file [open $library]
-set text [read $file]
-close $file
-set report [open $views/${design}_${corner}_checks.rpt w]
-set several [expr {[dict size $clocks] > 1}]
-if {$several} {
-    puts $report [format "%-18s %-9s %-6s %10s %10s %10s %10s" pin clock check "model r" "model f" "derated r" "derated f"]
-} else {
-    puts $report [format "%-18s %-6s %10s %10s %10s %10s" pin check "model r" "model f" "derated r" "derated f"]
-}
-foreach port [all_inputs] {
-    set pin [get_full_name $port]
-    if {[dict exists $clocks $pin]} continue
-    set delay {}
-    dict for {related clock} $clocks {
-        if {[arc_start $text $pin $related setup_rising] < 0} continue
-        set_input_delay 0 -clock $clock {*}$delay $port
-        set delay -add_delay
-        set period [get_property [get_clocks $clock] period]
-        foreach {type side} {setup_rising max hold_rising min} {
-            set arc [arc_start $text $pin $related $type]
-            if {$arc < 0} {
-                error "the view has no $type arc of $related at $pin"
-            }
-            set model  {}
-            set values {}
-            foreach edge {rise fall} {
-                regexp -start $arc -indices {values\("([^"]*)"\)} $text -> range
-                lappend model [string range $text {*}$range]
-                set slack [worst_check $port $edge $side $clock]
-                if {$slack eq ""} {
-                    error "no $side path from $pin for its $type arc of $related"
+# Check tables with the SDC's derates, setup as the period less the setup
+# slack of an input that changes at its clock pin's edge, hold as the hold
+# slack negated
+set started [clock seconds]
+set table {}
+dict for {clock pins} $checked {
+    set period [get_property [get_clocks $clock] period]
+    set ports [lmap pin $pins { dict get $port_of $pin }]
+    set_input_delay 0 -clock $clock $ports
+    foreach clock_transition $clock_transitions {
+        set_input_transition $clock_transition $clock_ports
+        foreach data_transition $data_transitions {
+            set_input_transition $data_transition $data_ports
+            foreach port $ports {
+                set pin [get_full_name $port]
+                foreach edge {rise fall} {
+                    dict lappend table $pin,$clock,setup,$edge \
+                        [expr {$period - [property_value $port slack_max_$edge]}]
+                    dict lappend table $pin,$clock,hold,$edge \
+                        [expr {-[property_value $port slack_min_$edge]}]
                 }
-                set value [expr {$side eq "max" ? $period - $slack : -$slack}]
-                lappend values $value
-                set text [string replace $text {*}$range [format %.5f $value]]
-                set arc  [expr {[lindex $range 0] + [string length [format %.5f $value]]}]
             }
-            set label [format %-18s $pin]
-            if {$several} {
-                append label [format " %-9s" $related]
+        }
+    }
+}
+puts "views: check tables in [expr {[clock seconds] - $started}] s"
+
+# Clock-to-output tables without derates, which the next level's own
+# derates scale to its early and late arcs. The early analysis takes the
+# cells' smaller pin capacitances as well, which made the clock-to-output
+# 17 ps shorter at SS than the late one with derates at 1.0 (tile, run
+# P13b), so each output has a late arc and an early arc of its own: the
+# late analysis takes the larger of the two and the early the smaller.
+# OpenSTA keeps only the first of two arcs alike, so the early arc carries a
+# condition on its clock pin, which is never constant and never disables it.
+set started [clock seconds]
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+dict for {clock pins} $launched {
+    set ports [lmap pin $pins { dict get $port_of $pin }]
+    foreach clock_transition $clock_transitions {
+        set_input_transition $clock_transition $clock_ports
+        foreach load $loads {
+            set_load $load $ports
+            foreach port $ports {
+                set pin [get_full_name $port]
+                set terminal [sta::get_port_pin $port]
+                foreach side {max min} {
+                    foreach edge {rise fall} {
+                        dict lappend table $pin,$clock,$side,delay,$edge \
+                            [property_value $terminal arrival_${side}_$edge]
+                        dict lappend table $pin,$clock,$side,transition,$edge \
+                            [property_value $terminal slew_${side}_$edge]
+                    }
+                }
             }
-            puts $report [format "%s %-6s %10.1f %10.1f %10.1f %10.1f" $label [lindex [split $type _] 0] {*}$model {*}$values]
+        }
+    }
+}
+puts "views: clock-to-output tables in [expr {[clock seconds] - $started}] s"
+
+# ---------------------------------------------------------------- Liberty
+proc index_list {values} {
+    return [join [lmap value $values { format %.2f $value }] ", "]
+}
+proc table_text {group template values columns} {
+    set rows {}
+    for {set start 0} {$start < [llength $values]} {incr start $columns} {
+        set row [lrange $values $start [expr {$start + $columns - 1}]]
+        lappend rows "\"[join [lmap value $row { format %.5f $value }] ,]\""
+    }
+    set text "        $group\($template\) \{\n"
+    append text "          values([join $rows ", \\\n                 "]);\n"
+    append text "        \}\n"
+    return $text
+}
+proc check_group {pin related clock type} {
+    set side [lindex [split $type _] 0]
+    set text "      timing() \{\n"
+    append text "        related_pin : \"$related\";\n"
+    append text "        timing_type : $type;\n"
+    foreach edge {rise fall} {
+        append text [table_text ${edge}_constraint check_template \
+            [dict get $::table $pin,$clock,$side,$edge] [llength $::data_transitions]]
+    }
+    append text "      \}\n"
+    return $text
+}
+proc launch_group {pin related clock side} {
+    set text "      timing() \{\n"
+    append text "        related_pin : \"$related\";\n"
+    append text "        timing_type : rising_edge;\n"
+    if {$side eq "min"} {
+        append text "        when : \"$related\";\n"
+    }
+    foreach edge {rise fall} {
+        append text [table_text cell_$edge delay_template \
+            [dict get $::table $pin,$clock,$side,delay,$edge] [llength $::loads]]
+        append text [table_text ${edge}_transition delay_template \
+            [dict get $::table $pin,$clock,$side,transition,$edge] [llength $::loads]]
+    }
+    append text "      \}\n"
+    return $text
+}
+
+# The writer's templates, arcs and pins are rewritten line by line. Each
+# input pin takes the top of its table's axis as its max_transition, so that
+# the next level's repair keeps the pin inside the table.
+set templates "  lu_table_template(check_template) \{
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1(\"[index_list $clock_transitions]\");
+    index_2(\"[index_list $data_transitions]\");
+  \}
+  lu_table_template(delay_template) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[index_list $clock_transitions]\");
+    index_2(\"[index_list $loads]\");
+  \}
+"
+set output ""
+set group ""
+set pin ""
+set written 0
+foreach line [split [string trimright $text "\n"] "\n"] {
+    if {$group ne ""} {
+        append group $line\n
+        if {$line ne "      \}"} continue
+        regexp {related_pin : "([^"]+)";} $group -> related
+        regexp {timing_type : (\w+);} $group -> type
+        switch $type {
+            setup_rising - hold_rising {
+                append output [check_group $pin $related [dict get $clocks $related] $type]
+                incr written
+            }
+            rising_edge {
+                foreach side {max min} {
+                    append output [launch_group $pin $related [dict get $clocks $related] $side]
+                }
+                incr written
+            }
+            default {
+                append output $group
+            }
+        }
+        set group ""
+        continue
+    }
+    if {$line eq "      timing() \{"} {
+        set group $line\n
+        continue
+    }
+    regexp {^    pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^    bus\(} $line]} { set pin "" }
+    append output $line\n
+    if {[regexp {^  lu_table_template\(template_1\)} $line]} {
+        set output [string range $output 0 end-[string length $line\n]]
+        append output $templates $line\n
+    }
+    if {$line eq "      direction : input;" && [dict exists $port_of $pin]} {
+        if {[dict exists $clocks $pin]} {
+            append output "      max_transition : [format %.1f [lindex $clock_transitions end]];\n"
+        } elseif {![regexp {^(VDD|VSS)$} $pin]} {
+            append output "      max_transition : [format %.1f [lindex $data_transitions end]];\n"
+        }
+    }
+}
+set arcs 0
+dict for {clock pins} $checked { incr arcs [expr {2 * [llength $pins]}] }
+dict for {clock pins} $launched { incr arcs [llength $pins] }
+if {$written != $arcs} {
+    error "rewrote $written of the view's $arcs check and clock-to-output arcs"
+}
+set file [open $library w]
+puts -nonewline $file $output
+close $file
+
+# Check values at the SDC's transitions (40 ps clock, 20 ps data)
+set nominal [expr {[lsearch $clock_transitions 40] * [llength $data_transitions] + [lsearch $data_transitions 20]}]
+set report [open $views/${design}_${corner}_checks.rpt w]
+puts $report [format "%-18s %-9s %-6s %10s %10s" pin clock check rise fall]
+dict for {clock pins} $checked {
+    foreach pin [lsort -dictionary $pins] {
+        foreach side {setup hold} {
+            puts $report [format "%-18s %-9s %-6s %10.1f %10.1f" $pin $clock $side \
+                [lindex [dict get $table $pin,$clock,$side,rise] $nominal] \
+                [lindex [dict get $table $pin,$clock,$side,fall] $nominal]]
         }
     }
 }
 close $report
-set file [open $library w]
-puts -nonewline $file $text
-close $file
 
 # Abstract and netlist
 # Every routing layer up to the level's top signal layer is blocked over the

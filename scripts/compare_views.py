@@ -2,10 +2,12 @@
 # -----------------------------------------------------------------------------
 # compare_views.py : tile pin slack, views against flat timing
 # -----------------------------------------------------------------------------
-"""Reads the two tables of view_agreement.tcl and fails when a pin's setup or
-hold slack differs by more than the tolerance, on pins within a window of the
-worst slack (paths with ample slack are left out, since the view's single
-values are only required to be exact near the limit)."""
+"""Reads the two tables of view_agreement.tcl (or top_agreement.tcl) and fails
+when a pin's setup or hold slack differs by more than the tolerance, on pins
+within a window of zero slack, or when the netlist times a pin that the view
+does not. The views are written with scan_en free, so they also time the
+scan paths that the mode's case analysis turns off in the netlist. Such pins
+are counted and left out."""
 
 import argparse
 import sys
@@ -37,6 +39,7 @@ def main():
         sys.exit("compare_views: the two tables hold different pins")
     worst = {0: (0.0, ""), 1: (0.0, "")}
     compared = 0
+    view_only = 0
     misses = []
     with open(args.report, "w") as report:
         report.write(f"{'pin':<40} {'check':<6} {'view':>8} {'flat':>8} {'flat-view':>10}\n")
@@ -45,8 +48,11 @@ def main():
                 a, b = view[pin][index], flat[pin][index]
                 if a is None and b is None:
                     continue
-                if a is None or b is None:
-                    misses.append(f"{pin} {check}: timed in one run only")
+                if b is None:
+                    view_only += 1
+                    continue
+                if a is None:
+                    misses.append(f"{pin} {check}: timed in the netlist only")
                     continue
                 if min(a, b) > args.window:
                     continue
@@ -58,7 +64,8 @@ def main():
                 if abs(difference) > args.tolerance:
                     misses.append(f"{pin} {check}: view {a:.1f} ps, flat {b:.1f} ps")
     print(f"compare_views: {compared} pin checks within {args.window:.0f} ps of zero slack; "
-          f"largest difference setup {worst[0][0]:+.1f} ps ({worst[0][1]}), hold {worst[1][0]:+.1f} ps ({worst[1][1]})")
+          f"largest difference setup {worst[0][0]:+.1f} ps ({worst[0][1]}), hold {worst[1][0]:+.1f} ps ({worst[1][1]}); "
+          f"{view_only} timed through the view only")
     if not compared:
         sys.exit("compare_views: no pin within the window")
     if misses:

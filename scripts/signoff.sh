@@ -64,5 +64,13 @@ for mode in func shift; do
   done
 done
 
+# ---------------------------------------------------------------- timing views
+# Both levels' Liberty views against their netlists, each case as a job of
+# three threads, four at a time
+check view_agreement       make view-agreement AGREEMENT_JOBS=4
+check view_agreement_fails make view-agreement-fails
+check top_agreement        make top-agreement AGREEMENT_JOBS=4
+check top_agreement_fails  make top-agreement-fails
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,6 +11,7 @@ set mode   $::env(MODE)
 set model  $::env(MODEL)
 set kit    $::env(FLOW_HOME)/platforms/asap7
 
+# ---------------------------------------------------------------- design
 foreach vt {L R SL} {
     foreach {family date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 {}} {
         read_liberty $kit/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_${date}.lib$suffix
@@ -28,9 +29,13 @@ if {$model eq "flat"} {
 read_verilog $::env(TOP_OUT)/layout/final.v
 link_design tks_top
 read_spef $::env(TOP_OUT)/parasitics/$corner.spef
+set tiles [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == tks_tile"] { get_full_name $cell }]]
+if {![llength $tiles]} {
+    error "no tks_tile instance in the top"
+}
 if {$model eq "flat"} {
-    foreach tile [get_cells -hierarchical -filter "ref_name == tks_tile"] {
-        read_spef -path [get_full_name $tile] $::env(TILE_OUT)/parasitics/$corner.spef
+    foreach tile $tiles {
+        read_spef -path $tile $::env(TILE_OUT)/parasitics/$corner.spef
     }
 }
 
@@ -38,19 +43,54 @@ set ::clock_tree_built 1
 source constraints/tks_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-proc worst {side pin} {
-    set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
-    if {![llength $paths]} { return "" }
-    return [format %.1f [get_property [lindex $paths 0] slack]]
+# ---------------------------------------------------------------- slack
+# A view pin is a vertex of its own. A flat tile pin is hierarchical, and
+# every path through it passes the leaf pins that its net loads on the far
+# side: inside the tile for an input, outside for an output. Pin slacks are
+# read after one timing update instead of one path search a pin.
+proc slack_value {object side} {
+    set value [get_property $object slack_$side]
+    if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
+    return $value
+}
+proc worst {objects side} {
+    set worst ""
+    foreach object $objects {
+        set value [slack_value $object $side]
+        if {$value ne "" && ($worst eq "" || $value < $worst)} { set worst $value }
+    }
+    return [expr {$worst eq "" ? "" : [format %.1f $worst]}]
+}
+proc leaf_loads {net entry} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {$pin eq $entry || [get_property $pin direction] ne "input"} continue
+        if {[$pin is_hierarchical]} {
+            set loads [concat $loads [leaf_loads [[$pin term] net] ""]]
+        } else {
+            lappend loads $pin
+        }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "output"} { lappend loads $port }
+    }
+    return $loads
+}
+proc far_side {pin} {
+    if {[get_property $pin direction] eq "input"} {
+        return [leaf_loads [[$pin term] net] ""]
+    }
+    return [leaf_loads [get_nets -of_objects $pin] $pin]
 }
 
+report_checks -path_delay max -group_path_count 1 -format end
 set file [open $::env(OUTPUT) w]
-set tiles [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == tks_tile"] { get_full_name $cell }]]
 foreach tile $tiles {
     foreach pin [get_pins $tile/*] {
         set name [get_full_name $pin]
         if {[regexp {/(core_clk|VDD|VSS)$} $name]} continue
-        puts $file "$name\t[worst max $pin]\t[worst min $pin]"
+        set objects [expr {$model eq "flat" ? [far_side $pin] : [list $pin]}]
+        puts $file "$name\t[worst $objects max]\t[worst $objects min]"
     }
 }
 close $file
