@@ -3,10 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Run in sta with CORNER, MODE, MODEL (liberty or netlist), WRAPPER, DRIVERS,
-# TILE_OUT, TOP_OUT, TOP_LIBERTY and OUTPUT set. The wrapper holds tks_top as
-# one instance, either the Liberty view or the final netlist with its tiles
-# and both extractions. One file is written a driver, OUTPUT with the
-# driver's name for %s.
+# TILE_OUT, TOP_OUT, TOP_LIBERTY and OUTPUT set. One file is written a
+# driver, OUTPUT with the driver's name for %s.
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 set model  $::env(MODEL)
@@ -22,19 +20,22 @@ foreach vt {L R SL} {
 foreach macro {32x46 64x64 128x64} {
     read_liberty $kit/lib/NLDM/fakeregfile_$macro.lib
 }
+
+# The Liberty view is timed as the one cell of a wrapper whose ports are the
+# block's own. The netlist is timed as the design itself, because its SPEF
+# names the port nets at the top and under a wrapper they went unannotated.
 if {$model eq "liberty"} {
     read_liberty $liberty
+    read_verilog $::env(WRAPPER)
+    link_design tks_top_wrapper
+    if {[get_property [get_cells u_block] ref_name] ne "tks_top"} {
+        error "u_block is no tks_top"
+    }
 } else {
     read_verilog $::env(TILE_OUT)/layout/final.v
     read_verilog $::env(TOP_OUT)/layout/final.v
-}
-read_verilog $::env(WRAPPER)
-link_design tks_top_wrapper
-if {[get_property [get_cells u_block] ref_name] ne "tks_top"} {
-    error "u_block is no tks_top"
-}
-if {$model eq "netlist"} {
-    read_spef -path u_block $::env(TOP_OUT)/parasitics/$corner.spef
+    link_design tks_top
+    read_spef $::env(TOP_OUT)/parasitics/$corner.spef
     set tiles [get_cells -hierarchical -filter "ref_name == tks_tile"]
     if {[llength $tiles] != 8} {
         error "expected 8 tile instances, found [llength $tiles]"
@@ -64,8 +65,8 @@ proc insertion {text clock} {
     if {$start < 0} { error "the view has no clock pin $clock" }
     set times {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp -start $start "timing_type : $type;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-                  $text -> time]} {
+        set arc [string first "timing_type : $type;" $text $start]
+        if {$arc < 0 || ![regexp -start $arc {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> time]} {
             error "the view has no $type arc at $clock"
         }
         lappend times $time
@@ -128,6 +129,15 @@ foreach {clock insertion ports budget} [list \
 }
 
 # ---------------------------------------------------------------- slack
+# Port slacks are read after one timing update. The hold slack of an input
+# port of the netlist is searched instead, because a pin's hold slack read
+# above its worst path where the paths run on through logic (tile pins, run
+# P13b).
+proc searched {port side} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    if {![llength $paths]} { return "" }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
 proc worst {port side} {
     set value [get_property $port slack_$side]
     if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
@@ -144,7 +154,11 @@ foreach driver $::env(DRIVERS) {
     set file [open [format $::env(OUTPUT) $driver] w]
     foreach name [lsort -dictionary [dict keys $ports]] {
         set port [dict get $ports $name]
-        puts $file "$name\t[worst $port max]\t[worst $port min]"
+        if {$model eq "netlist" && [get_property $port direction] eq "input"} {
+            puts $file "$name\t[worst $port max]\t[searched $port min]"
+        } else {
+            puts $file "$name\t[worst $port max]\t[worst $port min]"
+        }
     }
     close $file
 }

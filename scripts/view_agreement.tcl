@@ -47,7 +47,10 @@ set_propagated_clock [all_clocks]
 # A view pin is a vertex of its own. A flat tile pin is hierarchical, and
 # every path through it passes the leaf pins that its net loads on the far
 # side: inside the tile for an input, outside for an output. Pin slacks are
-# read after one timing update instead of one path search a pin.
+# read after one timing update instead of one path search a pin, except the
+# hold slack of a flat input: the hold slack of the leaf pin behind it read
+# up to 25 ps above its worst path (tile 4's in_valid at FF, run P13b), so
+# that one is searched.
 proc slack_value {object side} {
     set value [get_property $object slack_$side]
     if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
@@ -76,6 +79,11 @@ proc leaf_loads {net entry} {
     }
     return $loads
 }
+proc searched {pin side} {
+    set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+    if {![llength $paths]} { return "" }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
 proc far_side {pin} {
     if {[get_property $pin direction] eq "input"} {
         return [leaf_loads [[$pin term] net] ""]
@@ -89,8 +97,14 @@ foreach tile $tiles {
     foreach pin [get_pins $tile/*] {
         set name [get_full_name $pin]
         if {[regexp {/(core_clk|VDD|VSS)$} $name]} continue
-        set objects [expr {$model eq "flat" ? [far_side $pin] : [list $pin]}]
-        puts $file "$name\t[worst $objects max]\t[worst $objects min]"
+        if {$model eq "view"} {
+            puts $file "$name\t[worst [list $pin] max]\t[worst [list $pin] min]"
+        } elseif {[get_property $pin direction] eq "input"} {
+            puts $file "$name\t[worst [far_side $pin] max]\t[searched $pin min]"
+        } else {
+            set loads [far_side $pin]
+            puts $file "$name\t[worst $loads max]\t[worst $loads min]"
+        }
     }
 }
 close $file
