@@ -500,6 +500,48 @@ setup and in hold. The views are written with ``scan_en`` free, so they also tim
 the scan paths that a mode turns off. These pins are counted and left out of the
 comparison.
 
+On the databases of run P13b the tile's views agree with flat timing within 3.2 ps
+at every such pin, as the table below gives. The former single values differed by
+up to 44.1 ps in setup at tile 6's ``out_ready`` and 23.4 ps in hold at the tile
+outputs at SS (run P13a).
+
+.. table:: Tile views against flat timing (databases of run P13b)
+
+   ========  =======  ===============  ===================  ====================
+   Mode      Corner   Checks compared  Largest difference   Differences > 5 ps
+   ========  =======  ===============  ===================  ====================
+   func      SS       390              -3.1 ps (hold)       0
+   func      FF       1,623            -3.2 ps (hold)       0
+   shift     SS       19               -1.5 ps (hold)       0
+   shift     FF       51               -1.0 ps (hold)       0
+   ========  =======  ===============  ===================  ====================
+
+In shift mode 384 tile pin checks (the scan ports) are timed through the views
+only.
+
+The top's view does not yet meet the rule. Against the top's netlist with the tiles
+flat it differs by up to 9.6 ps, mostly in hold at the input ports (view lower) and
+at the outputs (view higher), and the difference grows as the driver at the clock
+pins weakens, as the table below gives. The view lumps the port nets into one pin
+capacitance, so the weak driver's transition at the clock pin and its delay are those
+of a lumped load, while the netlist drives the RC tree of the port net. This is the
+likely cause, and it was not confirmed.
+
+.. table:: Top view against its netlist (databases of run P13b)
+
+   ===========  ==============  ==================  ==================  ==================
+   Mode         Corner          BUFx2 driver        BUFx4 driver        BUFx12f driver
+   ===========  ==============  ==================  ==================  ==================
+   func         SS              9.2 ps, 1,111       8.9 ps, 1,136       7.3 ps, 93
+   func         FF              9.6 ps, 1,311       7.0 ps, 106         4.4 ps, 0
+   shift        SS              8.6 ps, 10          8.3 ps, 14          6.5 ps, 2
+   shift        FF              9.6 ps, 60          6.9 ps, 46          4.3 ps, 0
+   ===========  ==============  ==================  ==================  ==================
+
+Each entry gives the largest difference and the number of checks over 5 ps. The
+clock pin sees 136 ps from a BUFx2, 75 ps from a BUFx4 and 30 ps from a BUFx12f at
+SS.
+
 10. RTL freeze
 ==============
 

@@ -130,9 +130,9 @@ foreach {clock insertion ports budget} [list \
 
 # ---------------------------------------------------------------- slack
 # Port slacks are read after one timing update. The hold slack of an input
-# port of the netlist is searched instead, because a pin's hold slack read
-# above its worst path where the paths run on through logic (tile pins, run
-# P13b).
+# port of the netlist is searched instead wherever the port reads less than
+# 150 ps, because a pin's hold slack read up to 25 ps above its worst path
+# where the paths run on through logic (tile pins, run P13b).
 proc searched {port side} {
     set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
     if {![llength $paths]} { return "" }
@@ -154,11 +154,11 @@ foreach driver $::env(DRIVERS) {
     set file [open [format $::env(OUTPUT) $driver] w]
     foreach name [lsort -dictionary [dict keys $ports]] {
         set port [dict get $ports $name]
-        if {$model eq "netlist" && [get_property $port direction] eq "input"} {
-            puts $file "$name\t[worst $port max]\t[searched $port min]"
-        } else {
-            puts $file "$name\t[worst $port max]\t[worst $port min]"
+        set hold [worst $port min]
+        if {$model eq "netlist" && [get_property $port direction] eq "input" && $hold ne "" && $hold < 150} {
+            set hold [searched $port min]
         }
+        puts $file "$name\t[worst $port max]\t$hold"
     }
     close $file
 }

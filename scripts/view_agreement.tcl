@@ -50,7 +50,7 @@ set_propagated_clock [all_clocks]
 # read after one timing update instead of one path search a pin, except the
 # hold slack of a flat input: the hold slack of the leaf pin behind it read
 # up to 25 ps above its worst path (tile 4's in_valid at FF, run P13b), so
-# that one is searched.
+# that one is searched wherever the leaf pin reads less than 150 ps.
 proc slack_value {object side} {
     set value [get_property $object slack_$side]
     if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
@@ -100,7 +100,10 @@ foreach tile $tiles {
         if {$model eq "view"} {
             puts $file "$name\t[worst [list $pin] max]\t[worst [list $pin] min]"
         } elseif {[get_property $pin direction] eq "input"} {
-            puts $file "$name\t[worst [far_side $pin] max]\t[searched $pin min]"
+            set loads [far_side $pin]
+            set hold  [worst $loads min]
+            if {$hold ne "" && $hold < 150} { set hold [searched $pin min] }
+            puts $file "$name\t[worst $loads max]\t$hold"
         } else {
             set loads [far_side $pin]
             puts $file "$name\t[worst $loads max]\t[worst $loads min]"
