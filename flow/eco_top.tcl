@@ -150,12 +150,6 @@ set feeder_clock_lead 20.0
 balance_feeder_leaves $build/reports/15_feeder_leaves.rpt 0 $feeder_clock_lead
 
 # ---------------------------------------------------------------- hold buffers
-# The tile's view has one clock-to-output table, from the late analysis, and
-# flat timing read hold at the tiles' outputs up to 12 ps below the view
-# (section 9.4 of the specification). Hold is therefore judged with the
-# tiles' arcs 4% earlier than the SDC's early derate.
-set tiles [get_cells -hierarchical -filter "ref_name == $tile_master"]
-
 # The clock tree stage repaired hold on placement parasitics and on the clock
 # before the steps above moved the tiles and the strip. On the extracted
 # database of run P10d, 9,666 hold buffers stood in the top, and about half
@@ -188,25 +182,21 @@ proc remove_surplus_hold_buffers {keep bound} {
     }
     return [list [llength $candidates] $removed]
 }
-set_timing_derate -early -cell_delay 0.91 $tiles
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 lassign [remove_surplus_hold_buffers $eco_hold_margin $hold_buffer_bound] hold_buffers surplus
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set_timing_derate -early -cell_delay 0.95 $tiles
 set file [open $report a]
 puts $file [format "\n%-40s %10d" "hold buffers before" $hold_buffers]
 puts $file [format "%-40s %10d" "hold buffers taken out as surplus" $surplus]
-puts $file [format "%-40s %10.1f ps" "worst hold, tiles' arcs 4% early, before" $hold_before]
-puts $file [format "%-40s %10.1f ps" "worst hold, tiles' arcs 4% early, after" $hold_after]
+puts $file [format "%-40s %10.1f ps" "worst hold before" $hold_before]
+puts $file [format "%-40s %10.1f ps" "worst hold after" $hold_after]
 close $file
 
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
-set_timing_derate -early -cell_delay 0.91 $tiles
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-set_timing_derate -early -cell_delay 0.95 $tiles
 report_functional $report "After the ECO's repair, extracted parasitics and estimates on new nets"
 
 proc legalize_changed {} {

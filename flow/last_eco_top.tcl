@@ -37,25 +37,11 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_laye
 set final_hold_margin     5
 set final_setup_margin    10
 set final_route_attempts  3
-# The setup checks at the tiles' input pins get the view's optimism against
-# flat timing on top of that margin (flow/tile_input_margin.tcl): the largest
-# difference at the feeder inputs in run P12h's view agreement at SS, over
-# the SDC's setup uncertainty of core_clk.
-set sdc_setup_uncertainty   30
-set tile_input_setup_margin 13
 
 set block  [ord::get_db_block]
 set out    $::env(OUT)
 set report $build/reports/$out.rpt
 file delete $report
-
-source flow/tile_input_margin.tcl
-lassign [add_tile_input_setup_margin $sdc_setup_uncertainty $tile_input_setup_margin] \
-    margin_pin margin_before margin_after
-set file [open $report a]
-puts $file [format "Setup uncertainty at the tile clock pins %.1f ps; %s reads %.1f ps with it, %.1f ps without" \
-                [expr {$sdc_setup_uncertainty + $tile_input_setup_margin}] $margin_pin $margin_after $margin_before]
-close $file
 
 report_functional $report "Routed and extracted, before the stage"
 
