@@ -485,7 +485,7 @@ the data axis ends there, and each data pin of the view carries a max_transition
 320 ps, which the parent's repair and slew check then hold it to. The 35 tile pins
 of run P13b above 320 ps at SS were under no limit before and need buffers in the
 next top. The tile's clock pins see 17.1 to 17.8 ps at SS (10.0 to 10.5 ps at FF),
-and the top's own core_clk pin 85 ps at SS from the budgets' BUFx4_ASAP7_75t_R. The
+and the top's own core_clk pin 75 ps at SS from the budgets' BUFx4_ASAP7_75t_R. The
 clock axis ends at 160 ps, with room above both, and the clock pin carries that
 limit. Between points OpenSTA interpolates linearly. At tile 4's ``in_valid``, driven
 at 33 ps with its clock pin at 19 ps, the SS table gives 482.6 ps, the tile's own
@@ -519,28 +519,60 @@ outputs at SS (run P13a).
 In shift mode 384 tile pin checks (the scan ports) are timed through the views
 only.
 
-The top's view does not yet meet the rule. Against the top's netlist with the tiles
-flat it differs by up to 9.6 ps, mostly in hold at the input ports (view lower) and
-at the outputs (view higher), and the difference grows as the driver at the clock
-pins weakens, as the table below gives. The view lumps the port nets into one pin
-capacitance, so the weak driver's transition at the clock pin and its delay are those
-of a lumped load, while the netlist drives the RC tree of the port net. This is the
-likely cause, and it was not confirmed.
+The clock pins of the top's view need one step more. The view gives each port the
+total capacitance of its net (18.5 fF at ``core_clk``, of which 16.9 fF is wire), and
+the parent drives that capacitance as one lump. The tables are computed from an ideal
+ramp at the port, which reaches the port net's loads through the wire's Elmore
+delay, so the wire is counted twice. Flat timing instead drives the RC tree of the
+net from the cell. At SS with a BUFx2_ASAP7_75t_R at ``core_clk``, the first register
+of bank 0 sees its clock at 488.2 ps through the view (64.3 ps from the driver on the
+lumped load, 423.9 ps from the table's ramp at 136 ps) and at 481.6 ps flat (79.3 ps
+at the port). With a BUFx12f_ASAP7_75t_R the view is 5.0 ps late in the same way.
+The error depends little on the driver's strength, because it comes from the wire and
+not from the transition, and the hold misses of the former view (up to 9.6 ps, view
+lower at the inputs and higher at the outputs) came from it.
+
+The top's views are therefore written for the budgets' driver, BUFx4_ASAP7_75t_R, at
+each clock port. The writer times the outputs of the port net's loads once through
+this driver and the net's RC tree and once as the parent does, with the driver's
+delay on the lumped load followed by the table's ramp at the transition that it
+gives. Every arc of that clock is then moved earlier by the difference, as the table
+below gives. The tile's views are written without this step.
+
+.. table:: Clock arcs of the top's view moved for the budgets' driver (run P13b)
+
+   ===========  ==========  ==========
+   Corner       core_clk    cfg_clk
+   ===========  ==========  ==========
+   SS           7.45 ps     0.09 ps
+   FF           5.56 ps     0.05 ps
+   TT           6.83 ps     0.07 ps
+   ===========  ==========  ==========
+
+With the arcs moved, the top's view agrees with its netlist within 4.1 ps at every
+port check within 100 ps of zero slack, under all three drivers, as the table below
+gives (``make top-agreement`` on the databases of run P13b, build/agreement/top).
+Each entry gives the largest difference and the number of checks compared, and no
+check differs by more than 5 ps. The residue is smallest under the BUFx4, for which
+the arcs were moved, and grows under the BUFx2 (136 ps at the clock pin at SS) and
+the BUFx12f (30 ps, against 75 ps from the BUFx4).
 
 .. table:: Top view against its netlist (databases of run P13b)
 
    ===========  ==============  ==================  ==================  ==================
    Mode         Corner          BUFx2 driver        BUFx4 driver        BUFx12f driver
    ===========  ==============  ==================  ==================  ==================
-   func         SS              9.2 ps, 1,111       8.9 ps, 1,136       7.3 ps, 93
-   func         FF              9.6 ps, 1,311       7.0 ps, 106         4.4 ps, 0
-   shift        SS              8.6 ps, 10          8.3 ps, 14          6.5 ps, 2
-   shift        FF              9.6 ps, 60          6.9 ps, 46          4.3 ps, 0
+   func         SS              2.2 ps, 1,201       1.4 ps, 1,214       2.6 ps, 683
+   func         FF              4.1 ps, 1,419       1.4 ps, 1,426       3.3 ps, 1,427
+   shift        SS              2.1 ps, 18          0.9 ps, 21          2.5 ps, 18
+   shift        FF              4.0 ps, 75          1.3 ps, 81          3.3 ps, 82
    ===========  ==============  ==================  ==================  ==================
 
-Each entry gives the largest difference and the number of checks over 5 ps. The
-clock pin sees 136 ps from a BUFx2, 75 ps from a BUFx4 and 30 ps from a BUFx12f at
-SS.
+Before the arcs were moved the same check found up to 9.2 ps (func SS), 9.6 ps
+(func FF), 8.6 ps (shift SS) and 9.6 ps (shift FF), with up to 1,311 checks over
+5 ps (func FF, BUFx2). A parent that drives a clock port much more weakly or
+strongly than the BUFx4, or through a long wire of its own, leaves a residue of its
+own, which this check does not cover.
 
 10. RTL freeze
 ==============

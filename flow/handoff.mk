@@ -74,6 +74,9 @@ HANDOFF_VIEW_SDC    := $(HANDOFF_WORK)/tks_top/tks_top_views.sdc
 HANDOFF_VIEW_INPUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_NETLIST) $(HANDOFF_VIEW_SDC) \
                        flow/views.tcl flow/common.tcl $(TOP_SETTINGS)
 
+# The clock ports' arcs are set for the port budgets' driver
+HANDOFF_CLOCK_DRIVER := BUFx4_ASAP7_75t_R
+
 # One corner's view ($1), with the corner's other outputs ($2)
 define handoff_top_view
 	$(STAGE) $(HANDOFF_WORK)/tks_top/views_$(1).stamp --log $(HANDOFF_WORK)/tks_top/views_$(1).log \
@@ -81,6 +84,7 @@ define handoff_top_view
 	    --outputs $(HANDOFF_TOP_VIEWS)/tks_top_$(1).lib $(HANDOFF_TOP_VIEWS)/tks_top_$(1)_checks.rpt $(2) \
 	    -- $(HANDOFF_TOP_ENV) CORNER=$(1) VIEW_DIR=$(HANDOFF_TOP_VIEWS) VIEW_DB=$(HANDOFF_TOP_DB) \
 	       VIEW_SPEF=$(HANDOFF_TOP_SPEF) VIEW_NETLIST=$(HANDOFF_TOP_NETLIST) VIEW_SDC=$(HANDOFF_VIEW_SDC) \
+	       VIEW_CLOCK_DRIVER=$(HANDOFF_CLOCK_DRIVER) \
 	       $(OPENROAD) flow/views.tcl
 endef
 

@@ -159,6 +159,86 @@ dict for {clock pins} $launched {
 }
 puts "views: clock-to-output tables in [expr {[clock seconds] - $started}] s"
 
+# ---------------------------------------------------------------- clock port nets
+# The ideal ramp at a clock port reaches the port net's loads through the
+# wire's Elmore delay, while the next level drives the pin's capacitance as
+# one lump and flat timing drives the net's RC tree from a cell. Both count
+# the wire, so the top's view read its core_clk about 5 ps late. With
+# VIEW_CLOCK_DRIVER set, each clock's arcs are moved by the difference that
+# this driver gives at the outputs of the port net's loads. The calculator
+# is switched last, because nothing is timed after it.
+set clock_driver [environment VIEW_CLOCK_DRIVER ""]
+set clock_shift {}
+if {$clock_driver ne ""} {
+    set started [clock seconds]
+    set stage_pins {}
+    dict for {name clock} $clocks {
+        set pins {}
+        foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            set outputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+            if {[llength $outputs]} {
+                lappend pins {*}$outputs
+            } else {
+                lappend pins $load
+            }
+        }
+        if {![llength $pins]} { error "clock port $name drives no pins" }
+        dict set stage_pins $name $pins
+    }
+    proc mean_arrival {pins} {
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [property_value $pin arrival_max_rise]}] }
+        return [expr {$sum / [llength $pins]}]
+    }
+
+    set ramp {}
+    foreach clock_transition $clock_transitions {
+        set_input_transition $clock_transition $clock_ports
+        dict for {name pins} $stage_pins { dict lappend ramp $name [mean_arrival $pins] }
+    }
+    set_driving_cell -lib_cell $clock_driver $clock_ports
+    set tree {}
+    dict for {name pins} $stage_pins { dict set tree $name [mean_arrival $pins] }
+    set_delay_calculator lumped_cap
+    dict for {name pins} $stage_pins {
+        set sinks [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        set delay      [expr {[tcl::mathop::+ {*}[lmap sink $sinks { property_value $sink arrival_max_rise }]] / [llength $sinks]}]
+        set transition [property_value [sta::get_port_pin [dict get $port_of $name]] slew_max_rise]
+        set values [dict get $ramp $name]
+        set last [expr {[llength $clock_transitions] - 2}]
+        for {set i 0} {$i < $last && $transition > [lindex $clock_transitions [expr {$i + 1}]]} {incr i} {}
+        set low  [lindex $clock_transitions $i]
+        set high [lindex $clock_transitions [expr {$i + 1}]]
+        set lumped [expr {[lindex $values $i] + ($transition - $low) / ($high - $low) *
+                          ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
+        set shift [expr {$delay + $lumped - [dict get $tree $name]}]
+        dict set clock_shift [dict get $clocks $name] $shift
+        puts [format "views: %s moved %.2f ps (%s lumped %.2f ps at %.1f ps, RC tree %.2f ps)" \
+            $name [expr {-$shift}] $clock_driver $delay $transition [dict get $tree $name]]
+    }
+    dict for {clock pins} $checked {
+        foreach pin $pins {
+            foreach edge {rise fall} {
+                dict set table $pin,$clock,setup,$edge \
+                    [lmap value [dict get $table $pin,$clock,setup,$edge] { expr {$value + [dict get $clock_shift $clock]} }]
+                dict set table $pin,$clock,hold,$edge \
+                    [lmap value [dict get $table $pin,$clock,hold,$edge] { expr {$value - [dict get $clock_shift $clock]} }]
+            }
+        }
+    }
+    dict for {clock pins} $launched {
+        foreach pin $pins {
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    dict set table $pin,$clock,$side,delay,$edge \
+                        [lmap value [dict get $table $pin,$clock,$side,delay,$edge] { expr {$value - [dict get $clock_shift $clock]} }]
+                }
+            }
+        }
+    }
+    puts "views: clock port nets in [expr {[clock seconds] - $started}] s"
+}
+
 # ---------------------------------------------------------------- Liberty
 proc index_list {values} {
     return [join [lmap value $values { format %.2f $value }] ", "]
