@@ -85,18 +85,21 @@ top-agreement: handoff-top-views $(TOP_WRAPPER)
 	        --report $(TOP_AGREEMENT)/$${case}_$$driver.rpt || status=1; \
 	done; done; exit $$status
 
-# The same check must reject a top Liberty whose rise and fall checks are
-# swapped
-top-agreement-fails: $(TOP_WRAPPER)
+# The same check must reject a top Liberty written without the clock
+# driver's correction, whose clock arcs count the core_clk port net's wire
+# twice
+top-agreement-fails: handoff-top-views $(TOP_WRAPPER)
 	mkdir -p $(TOP_AGREEMENT)/negative
 	test -f $(TOP_AGREEMENT)/netlist_func_SS.done || $(MAKE) $(TOP_AGREEMENT)/netlist_func_SS.done
-	sed -e 's/rise_constraint(/swapped(/' -e 's/fall_constraint(/rise_constraint(/' -e 's/swapped(/fall_constraint(/' \
-	    $(TOP_LIBERTY)/tks_top_SS.lib > $(TOP_AGREEMENT)/negative/tks_top_SS.lib
+	$(HANDOFF_TOP_ENV) CORNER=SS VIEW_DIR=$(TOP_AGREEMENT)/negative VIEW_DB=$(HANDOFF_TOP_DB) \
+	    VIEW_SPEF=$(HANDOFF_TOP_SPEF) VIEW_NETLIST=$(HANDOFF_TOP_NETLIST) VIEW_SDC=$(HANDOFF_VIEW_SDC) \
+	    $(OPENROAD) flow/views.tcl > $(TOP_AGREEMENT)/negative/views_SS.log 2>&1 || \
+	    { tail -n 5 $(TOP_AGREEMENT)/negative/views_SS.log; exit 1; }
 	env CORNER=SS MODE=func MODEL=liberty $(AGREEMENT_INPUTS) TOP_LIBERTY=$(TOP_AGREEMENT)/negative \
 	    WRAPPER=$(TOP_WRAPPER) DRIVERS=BUFx4_ASAP7_75t_R OUTPUT=$(TOP_AGREEMENT)/negative/liberty_func_SS_%s.tsv \
 	    $(AGREEMENT_STA) scripts/top_agreement.tcl > $(TOP_AGREEMENT)/negative/liberty_func_SS.log 2>&1
 	@if $(COMPARE) --view $(TOP_AGREEMENT)/negative/liberty_func_SS_BUFx4_ASAP7_75t_R.tsv \
 	    --flat $(TOP_AGREEMENT)/netlist_func_SS_BUFx4_ASAP7_75t_R.tsv \
 	    --report $(TOP_AGREEMENT)/negative/func_SS.rpt > $(TOP_AGREEMENT)/negative/compare.log 2>&1; then \
-	    echo "compare_views passed a top Liberty with rise and fall swapped"; exit 1; fi
+	    echo "compare_views passed a top Liberty without the clock driver's correction"; exit 1; fi
 	grep "^compare_views: [0-9]* pin checks differ by more than" $(TOP_AGREEMENT)/negative/compare.log
