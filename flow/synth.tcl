@@ -45,6 +45,15 @@ foreach module $synth_keep_modules {
     setattr -mod -set keep_hierarchy 1 $module
 }
 
+# Registers kept one a bank or node
+# Registers of equal input in each bank or merge node would be shared by
+# opt_merge and placed once for all of them, so those registers are kept.
+if {[info exists synth_keep_registers]} {
+    foreach pattern $synth_keep_registers {
+        setattr -set keep 1 t:\$*dff* n:\$driver\$$pattern %i
+    }
+}
+
 # Generic synthesis
 # Adders stay generic and ABC alone maps them: the kit's full-adder cells give
 # slow carry chains at this clock.

@@ -59,6 +59,11 @@ set synth_vts             {L R}
 set synth_flop_vt         L
 set synth_flatten         1
 set synth_keep_modules    {}
+
+# Registers of the feeders and merge nodes, by their hierarchy path, one a
+# bank or node. Their run, abort, reset and threshold valid registers have
+# equal inputs and were otherwise merged into one set at bank 0.
+set synth_keep_registers  {g_bank\[*\].u_feeder.* u_merge.*u_node.* u_merge.u_root.*}
 set synth_clock_period    909
 set synth_black_boxes     [list $tile_views/${tile_master}_SS.lib]
 foreach master $sram_masters {
