@@ -8,43 +8,104 @@ source $platform/setRC.tcl
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $route_layers -]
 
-# Regions
-# Each entry keeps the cells whose names begin with one of its prefixes in
-# the strip below an anchor instance, over the anchor's width and half the
-# channels beside it.
-if {[info exists place_regions]} {
-    set block [ord::get_db_block]
-    set core  [$block getCoreArea]
-    set half  [expr {round($tile_channel / 2 * [$block getDbUnitsPerMicron])}]
-    set file  [open $build/reports/7_regions.rpt w]
-    foreach {prefixes anchor} $place_regions {
-        set box    [[$block findInst $anchor] getBBox]
-        set name   "region_[regsub -all {\W+} [lindex $prefixes 0] _]"
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {[$box xMin] - $half}] [$core yMin] [expr {[$box xMax] + $half}] [$box yMin]
-        set members 0
-        foreach inst [$block getInsts] {
-            set plain [string map {\\ {}} [$inst getName]]
-            set member 0
-            foreach prefix $prefixes {
-                if {[string first $prefix $plain] == 0} { set member 1 }
-            }
-            if {!$member} continue
-            $region addInst $inst
-            incr members
-        }
-        if {!$members} {
-            error "no instance under $prefixes for its region"
-        }
-        puts $file [format "%-32s %6d cells  x %.3f to %.3f um" [lindex $prefixes 0] $members \
-            [expr {double([$box xMin] - $half) / [$block getDbUnitsPerMicron]}] \
-            [expr {double([$box xMax] + $half) / [$block getDbUnitsPerMicron]}]]
-    }
-    close $file
-}
-
 global_placement -density $place_density -timing_driven
+
+# Bank sets and threshold relay
+# The placer reads no region without a group, and with groups it diverged
+# (GPL-0305). Instead each bank's set is moved into its span after the first
+# pass and held there, with the relay at its own point, while an incremental
+# pass places the logic around them.
+if {[info exists place_bank_tile]} {
+    source flow/bank_sets.tcl
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set inset  [expr {round($place_bank_inset * $dbu)}]
+    set report [open $build/reports/7_bank_sets.rpt w]
+    set held   {}
+
+    set sets [bank_sets $block]
+    dict for {bank entry} $sets {
+        lassign $entry tile members
+        set span [bank_span $block $tile]
+        lassign $span x_min - x_max
+        set moved 0
+        foreach inst $members {
+            incr moved [hold_in_span $inst $span $inset]
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+        puts $report [format "bank %d %4d registers  %4d moved  x %.3f to %.3f um" $bank [llength $members] $moved \
+            [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}]]
+    }
+
+    # Relay registers, by the names that they take from the feeders' relay
+    # inputs
+    set relay [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match $place_relay_registers [string map {\\ {}} [$inst getName]]]} {
+            dict set relay $inst 1
+        }
+    }
+    if {![dict size $relay]} {
+        error "no register matches $place_relay_registers"
+    }
+
+    # Heap root as the registers that feed the relay, up to three cells back
+    set sources [dict create]
+    dict for {inst unused} $relay {
+        set frontier [list [[$inst findITerm D] getNet]]
+        for {set depth 0} {$depth < 3} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+                set driver [[$net getFirstOutput] getInst]
+                if {[$driver findITerm CLK] ne "NULL"} {
+                    dict set sources $driver 1
+                    continue
+                }
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
+                }
+            }
+            set frontier $next
+        }
+    }
+    if {![dict size $sources]} {
+        error "no register feeds the relay"
+    }
+    set source_x 0
+    set source_y 0
+    foreach inst [dict keys $sources] {
+        lassign [$inst getLocation] x y
+        set source_x [expr {$source_x + $x}]
+        set source_y [expr {$source_y + $y}]
+    }
+    set source_x [expr {$source_x / [dict size $sources]}]
+    set source_y [expr {$source_y / [dict size $sources]}]
+
+    # Halfway from there to the strip's middle, between tiles 3 and 4, and in
+    # the strip
+    lassign [bank_span $block [lindex [dict get $sets 3] 0]] - strip_bottom west strip_top
+    lassign [bank_span $block [lindex [dict get $sets 4] 0]] east
+    set relay_x [expr {round(($source_x + ($west + $east) / 2.0) / 2)}]
+    set relay_y [expr {($strip_bottom + $strip_top) / 2}]
+    set group [odb::dbGroup_create $block $place_relay_group]
+    dict for {inst unused} $relay {
+        $inst setLocation $relay_x $relay_y
+        $inst setPlacementStatus FIRM
+        $group addInst $inst
+        lappend held $inst
+    }
+    puts $report [format "relay  %4d registers  from %d sources at %.1f %.1f um, placed at %.1f %.1f um" \
+        [dict size $relay] [dict size $sources] [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}] \
+        [expr {double($relay_x) / $dbu}] [expr {double($relay_y) / $dbu}]]
+    close $report
+
+    global_placement -incremental -density $place_density -timing_driven
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 utl::redirectFileBegin $build/reports/7_global_place.rpt
 report_design_area

@@ -29,6 +29,32 @@ repair_timing -setup -max_passes $place_repair_passes
 
 # Legalization
 detailed_placement
+
+# Bank sets
+# Legalization can push a bank register a site or two past the edge of its
+# span. Such a register is moved back by the inset and legalized again.
+if {[info exists place_bank_tile]} {
+    source flow/bank_sets.tcl
+    set block [ord::get_db_block]
+    set inset [expr {round($place_bank_inset * [$block getDbUnitsPerMicron])}]
+    set sets  [bank_sets $block]
+    for {set round 0} {$round < 3} {incr round} {
+        set moved 0
+        dict for {bank entry} $sets {
+            lassign $entry tile members
+            set span [bank_span $block $tile]
+            foreach inst $members {
+                set box [$inst getBBox]
+                lassign $span x_min y_min x_max y_max
+                if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} continue
+                incr moved [hold_in_span $inst $span $inset]
+            }
+        }
+        puts "bank registers moved back into their spans: $moved"
+        if {!$moved} break
+        detailed_placement
+    }
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

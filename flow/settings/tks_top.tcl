@@ -136,16 +136,25 @@ set scan_chains           {core_clk {24 25 26 27 28 29 30} cfg_clk {31}}
 # ---------------------------------------------------------------- placement
 set place_density         0.60
 
-# Each bank's feeder, credit and threshold registers stay in the strip under
-# its own tile, where its pins are. Placed freely, bank 4's feeder went over
-# tile 5 and its in_valid wire ran 75 um east and back. Registers take the
-# names of the nets that they drive, so the feeder's beat registers are
-# named after the bank's feed nets and its output registers after the ports.
-set place_regions         {}
-for {set bank 0} {$bank < 8} {incr bank} {
-    lappend place_regions [list "g_bank\[$bank\].u_feeder." "g_bank\[$bank\].feed_" "bank${bank}_"] \
-        [format {g_bank\[%d\].u_tile} $bank]
-}
+# Each bank's set is the registers that drive its tile's feeder pins or the
+# bank's own ports, through buffers and inverters. The set is held in the
+# strip under its tile, over the tile's width and half the channel on either
+# side, where the bank's pins are. Placed freely, bank 4's feeder went over
+# tile 5 and its in_valid wire ran 75 um east and back.
+set place_bank_tile       {g_bank\[%d\].u_tile}
+set place_bank_pins       {in_score* in_qid* in_last in_valid qrun* qclear* thr_score* thr_qid* thr_valid core_rst_n}
+set place_bank_ports      {bank%d_*}
+set place_bank_repeaters  {^(BUF|INV|HB)}
+set place_bank_inset      2.0
+
+# The threshold relay drives every bank and every merge node, so it belongs to
+# no bank. Its 27 registers take the names of bank 0's relay inputs, which
+# would put it in bank 0's set by name, 250 um west of the heap root that
+# drives it. It is placed in the strip halfway from the heap root to the
+# strip's middle, so that the root's wire into it and its own wire to the
+# farther banks share the cycle.
+set place_relay_group     threshold_relay
+set place_relay_registers {g_bank\[0\].u_feeder.relay_*}
 set place_dont_use        {*_SL}
 set place_repair_passes   200
 
