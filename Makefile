@@ -265,6 +265,19 @@ top-pdn: top-tapcell
 	    --outputs $(TOP)/5_pdn.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl
 
+# Every feeder bank register lies within its tile's span in the final
+# database, and the same database checked against spans one tile east fails
+.PHONY: top-check-banks top-check-banks-fails
+BANK_STAGE ?= final
+
+top-check-banks:
+	$(TOP_ENV) STAGE=$(BANK_STAGE) $(OPENROAD) flow/check_banks.tcl
+
+top-check-banks-fails:
+	@if $(TOP_ENV) STAGE=$(BANK_STAGE) SHIFT=1 $(OPENROAD) flow/check_banks.tcl > $(TOP)/reports/check_banks_fails.log 2>&1; then \
+	    echo "check_banks passed spans shifted by one tile"; exit 1; fi
+	grep "bank registers lie outside their spans" $(TOP)/reports/check_banks_fails.log
+
 # Every bump feed point lies on an M9 strap of its rail, and a point off its
 # strap is rejected
 .PHONY: top-check-bumps top-check-bumps-fails
@@ -284,7 +297,7 @@ top-scan-replace: top-pdn
 
 top-global-place: top-scan-replace
 	$(STAGE) $(TOP)/7_global_place.stamp --log $(TOP)/logs/7_global_place.log \
-	    --inputs $(TOP)/6_scan_replace.odb flow/global_place.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/6_scan_replace.odb flow/global_place.tcl flow/bank_sets.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/7_global_place.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/global_place.tcl
 
@@ -296,7 +309,7 @@ top-scan-stitch: top-global-place
 
 top-place: top-scan-stitch
 	$(STAGE) $(TOP)/9_place.stamp --log $(TOP)/logs/9_place.log \
-	    --inputs $(TOP)/8_scan_stitch.odb flow/place.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/8_scan_stitch.odb flow/place.tcl flow/bank_sets.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/9_place.odb $(TOP)/9_place.v \
 	    -- $(TOP_ENV) $(OPENROAD) flow/place.tcl
 

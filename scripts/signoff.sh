@@ -44,6 +44,10 @@ check tks_top  signed_off signoff/tks_top.toml
 check top_check_bumps       make top-check-bumps
 check top_check_bumps_fails make top-check-bumps-fails
 
+# ---------------------------------------------------------------- feeder banks
+check top_check_banks       make top-check-banks
+check top_check_banks_fails make top-check-banks-fails
+
 # ---------------------------------------------------------------- scan and reset
 final_netlists=(TILE_NETLIST=build/tks_tile/final.v TOP_NETLIST=build/tks_top/final.v)
 check tile_scan_flush       make tile-scan-flush "${final_netlists[@]}"
