@@ -248,6 +248,23 @@ Data flows north through the tiles and east along the north band to the heap.
                                                                at the north
    ===============  =========================================  =============================
 
+Each bank's feeder set is the registers that drive its tile's feeder pins
+(``in_score``, ``in_qid``, ``in_last``, ``in_valid``, ``qrun``, ``qclear``,
+``thr_score``, ``thr_qid``, ``thr_valid`` and ``core_rst_n``) or the bank's own output
+ports (``bankN_credit`` and ``bankN_thr*``), through buffers and inverters only. Every
+register of a set must lie in the strip under its own tile, within the tile's width
+plus 1.0 um on either side (half the 2.0 um channel that the flow allows), and the
+logic ahead of it is placed freely. Synthesis keeps one copy of each register that
+the RTL gives per bank or per merge node, so that no bank shares a register with
+another. Each set holds 161 registers.
+
+The threshold relay belongs to no bank, because it drives every bank and every merge
+node. It is placed in the strip halfway along the data flow from the heap root, where
+the registers that feed it stand, to the middle of the strip between tiles 3 and 4.
+The heap root's wire into the relay and the relay's wire to the farthest bank then
+share the cycle, where a relay at either end would leave one of them the length of
+the tile row. In run P14f its 27 registers stood at x 206.7 to 210.7 um, under tile 6.
+
 5.2 Pins
 --------
 

@@ -78,6 +78,8 @@ extracted. Empty cells were not measured.
    P13b  tks_top   sign-off (PASS)     +0.9    0.0     +5.0               0    7,168     ``p13_closure.rst``
    P13c  both      hand-off views                                                        ``p13_closure.rst``
    P13d  both      hand-off views                                                        ``p13_closure.rst``
+   P14f  tks_top   detailed placement  -3.3    -0.011  +16.6                             ``p14_feeder.rst``
+   P14f  tks_top   clock tree          -33.1   -0.719  -48.1                             ``p14_feeder.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -91,5 +93,7 @@ P13a is the sign-off of the last ECO with the tile-input margin on P11g's
 database, run without a tile sign-off in its folder (it failed ``levels`` and
 ``record`` for that alone); P13b is ``make signoff`` from a clean checkout, P13c
 ``make handoff`` on P12h's databases and P13d ``make handoff`` after P13b in its checkout.
+P14f's figures are functional, the clock tree's read on its database with placement
+parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's
 database; the stage's own report, with ``scan_en`` free, reads -417.1 ps.
