@@ -11,7 +11,8 @@ placer does not read, and synthesis shared registers of equal input between the
 banks. In P13b's placement 99 bank registers stood outside their tiles' spans, up
 to 246.3 um away. P14f keeps those registers one a bank, places each bank's set by
 rule, and gives the threshold relay a place of its own. It was run through the
-clock tree stage and global route on P13b's build, with the tile views of P13b.
+clock tree stage on P13b's build, with the tile views of P13b, and its global route
+stopped on congestion.
 
 Shared registers
 ================
@@ -105,9 +106,30 @@ Every bank register is clocked from the strip's branch at the clock tree (1,288 
 name and does not match the kept ``g_bank[N].tile_*`` registers, which reach the
 branch only because they share leaf buffers with registers that it does match.
 
+Global route
+============
+
+Global route stopped on congestion after its 30 extra iterations (GRT-0116), where
+P13b's routed without overflow:
+
+==========  =====================  ========  =========
+Run         Wire (um)              M4 use    Overflow
+==========  =====================  ========  =========
+P13b        415,093                35.5%     0
+P14f        441,803                39.5%     132
+==========  =====================  ========  =========
+
+The overflow lies over tile 7 (x 233.7 to 265.1 um): 110 of the 126 reported
+places at y 34.8 to 53.6 um and 16 in the merge band above it. Two merge-band nets, ``net8314`` (the root's ``head_entry[4]``) and
+``_01795_`` (middle node 1's ``head_entry[18]``), were detoured south over the
+tile, where the top has no horizontal track, so the merge band over tile 7 is
+full. Which of the changes fills it was not separated in the time given.
+The relay in the strip must reach every merge node across the tile row, and the
+kept merge-node registers add logic in the band, so both are suspects.
+
 Not run
 =======
 
 Detailed route, the ECOs, the final outputs and ``make signoff`` were not run, so
 the check has not read a final database of P14f. The relay's path into merge leaf 0
-is open.
+and the congestion of global route are open.

@@ -80,6 +80,7 @@ extracted. Empty cells were not measured.
    P13d  both      hand-off views                                                        ``p13_closure.rst``
    P14f  tks_top   detailed placement  -3.3    -0.011  +16.6                             ``p14_feeder.rst``
    P14f  tks_top   clock tree          -33.1   -0.719  -48.1                             ``p14_feeder.rst``
+   P14f  tks_top   global route, stop                           132                      ``p14_feeder.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
