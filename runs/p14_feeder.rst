@@ -123,9 +123,12 @@ The overflow lies over tile 7 (x 233.7 to 265.1 um): 110 of the 126 reported
 places at y 34.8 to 53.6 um and 16 in the merge band above it. Two merge-band nets, ``net8314`` (the root's ``head_entry[4]``) and
 ``_01795_`` (middle node 1's ``head_entry[18]``), were detoured south over the
 tile, where the top has no horizontal track, so the merge band over tile 7 is
-full. Which of the changes fills it was not separated in the time given.
-The relay in the strip must reach every merge node across the tile row, and the
-kept merge-node registers add logic in the band, so both are suspects.
+full. The relay is not the cause on its own. A trial global route of P14f's clock tree
+database with the relay's 27 registers moved back to P13b's place in the east column,
+(279.6, 42.4) um, and legalized, with the stage's own layer adjustment and 30
+congestion iterations, still ended with 161 overflows and 445,936 um of wire. The
+kept merge-node registers, which add logic in the band, and the placement around the
+fixed bank sets remain to be separated.
 
 Not run
 =======
