@@ -259,11 +259,12 @@ the RTL gives per bank or per merge node, so that no bank shares a register with
 another. Each set holds 161 registers.
 
 The threshold relay belongs to no bank, because it drives every bank and every merge
-node. It is placed in the strip halfway along the data flow from the heap root, where
-the registers that feed it stand, to the middle of the strip between tiles 3 and 4.
-The heap root's wire into the relay and the relay's wire to the farthest bank then
-share the cycle, where a relay at either end would leave one of them the length of
-the tile row. In run P14f its 27 registers stood at x 206.7 to 210.7 um, under tile 6.
+node. It is placed in the heap root's column, at the mean x of the registers that feed
+it, and halfway in y between the middle of the strip and the middle of the merge band.
+Its wires down to the banks and up to the merge nodes are then of equal length, and
+neither crosses the tile row. A relay in the strip sends its wires to the merge nodes
+over the tiles into the merge band, and in run P14f they filled the band over tile 7,
+so that global route failed. In run P14g its 27 registers were held at (284.2, 57.8) um.
 
 5.2 Pins
 --------

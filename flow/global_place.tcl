@@ -83,12 +83,11 @@ if {[info exists place_bank_tile]} {
     set source_x [expr {$source_x / [dict size $sources]}]
     set source_y [expr {$source_y / [dict size $sources]}]
 
-    # Halfway from there to the strip's middle, between tiles 3 and 4, and in
-    # the strip
-    lassign [bank_span $block [lindex [dict get $sets 3] 0]] - strip_bottom west strip_top
-    lassign [bank_span $block [lindex [dict get $sets 4] 0]] east
-    set relay_x [expr {round(($source_x + ($west + $east) / 2.0) / 2)}]
-    set relay_y [expr {($strip_bottom + $strip_top) / 2}]
+    # In the heap root's column, halfway between the strip and the merge band
+    set tile    [[lindex [dict get $sets 0] 0] getBBox]
+    set core    [$block getCoreArea]
+    set relay_x $source_x
+    set relay_y [expr {([$core yMin] + [$tile yMin] + [$tile yMax] + [$core yMax]) / 4}]
     set group [odb::dbGroup_create $block $place_relay_group]
     dict for {inst unused} $relay {
         $inst setLocation $relay_x $relay_y

@@ -123,16 +123,91 @@ The overflow lies over tile 7 (x 233.7 to 265.1 um): 110 of the 126 reported
 places at y 34.8 to 53.6 um and 16 in the merge band above it. Two merge-band nets, ``net8314`` (the root's ``head_entry[4]``) and
 ``_01795_`` (middle node 1's ``head_entry[18]``), were detoured south over the
 tile, where the top has no horizontal track, so the merge band over tile 7 is
-full. The relay is not the cause on its own. A trial global route of P14f's clock tree
+full. A trial global route of P14f's clock tree
 database with the relay's 27 registers moved back to P13b's place in the east column,
 (279.6, 42.4) um, and legalized, with the stage's own layer adjustment and 30
 congestion iterations, still ended with 161 overflows and 445,936 um of wire. The
-kept merge-node registers, which add logic in the band, and the placement around the
-fixed bank sets remain to be separated.
+cause is found below.
+
+Cause and fix of the congestion (P14g)
+======================================
+
+The three changes were separated on P14f's netlist. Each placement was given a
+trial global route with the stage's layers and layer adjustment, 30 congestion
+iterations and no pin access, with the few nets of more than 400 pins set aside.
+On the clock tree databases this trial reads P13b at 0 overflows (413,629 um)
+and P14f at 57 overflows (438,253 um), so it separates the two as the stage does.
+
+===================================  ===========  ============  ==========  ==========
+Placement                            HPWL (um)    Trial wire    Extra       Overflow
+                                                  (um)          iterations
+===================================  ===========  ============  ==========  ==========
+P13b                                 254,124      371,388       6           0
+(a) kept registers only              259,034      377,834       12          0
+(b) kept registers and bank sets     260,262      378,941       12          0
+P14f, relay in the strip             266,161      389,862       30          0
+P14g, relay in the root's column     261,446      380,048       12          0
+===================================  ===========  ============  ==========  ==========
+
+The kept registers and the bank sets cost little wire, and the relay in the strip
+costs the rest. The global placement is the same in (b) and P14f, because the
+incremental pass after the sets are moved finds every cell placed and skips
+(GPL-0156), so the two differ only in the relay. Its fan-out trees, followed
+through buffers from its 27 registers, have 18,005 um of net bounding box in P14f's
+clock tree database against 12,069 um in P13b's. From the strip under tile 6 these
+trees climb over the tiles into the merge band and run along it, and the band over
+tile 7 is where the overflow lies. The earlier trial with the relay moved back at the
+clock tree kept the buffers that placement had built for the strip, so it still
+overflowed.
+
+The relay now stands in the heap root's column, at the mean x of the registers that
+feed it and halfway in y between the middle of the strip and the middle of the merge
+band, (284.2, 57.8) um. Its wires down to the banks and up to the merge nodes are
+then equal, and none of them crosses the tile row. Left free in variant (b), the
+placer had put it at about the same place, x 270 to 280 um and y mean 51 um.
+
+P14g is this branch's flow from synthesis (the same netlist as P14f, byte for byte)
+through global route. Its first global route has no overflow. Variant (b) went
+through the clock tree and the first global route in a second build and was stopped
+during repair:
+
+==========  ===========  ========  =========  ==================  ==================
+Run         Wire (um)    M4 use    Overflow   Setup SS before     Hold FF before
+                                              repair (ps)         repair (ps)
+==========  ===========  ========  =========  ==================  ==================
+P13b        415,093      35.5%     0          -62.8               -26.3
+P14f        441,803      39.5%     132        not reached         not reached
+(b)         431,910      36.8%     0          -306.7              -115.2
+P14g        432,937      36.8%     0          -411.0              -113.2
+==========  ===========  ========  =========  ==================  ==================
+
+All three first routes used the 30 congestion iterations (P13b 29), so the margin of
+the merge band is small in every one of them.
+
+At the clock tree, with placement parasitics (``scripts/feeder_paths.tcl``), the
+relay and the feeder inputs read as follows:
+
+=====================================  =========  =========  =========
+Figure                                 P13b       P14f       P14g
+=====================================  =========  =========  =========
+Relay, into it, setup SS (ps)          +297.5     +165.6     +330.8
+Relay, from it, setup SS (ps)          -3.0       -28.1      -30.3
+Relay, into it, hold FF (ps)                                 -42.1
+Relay, from it, hold FF (ps)           -47.0      +8.3       -30.1
+Feeder inputs, worst tile (ps)         -64.2 (4)  -33.1 (0)  -26.5 (4)
+Feeder inputs, hold FF (ps)            +66.8      +72.1      +63.4
+=====================================  =========  =========  =========
+
+``make top-check-banks BANK_STAGE=10_cts`` passes on P14g (0 of 1,288 registers
+outside their spans, the relay at x 282.9 to 285.6 um and y 55.6 to 58.9 um), and
+``make top-check-banks-fails BANK_STAGE=10_cts`` fails as it must (1,288).
 
 Not run
 =======
 
-Detailed route, the ECOs, the final outputs and ``make signoff`` were not run, so
-the check has not read a final database of P14f. The relay's path into merge leaf 0
-and the congestion of global route are open.
+P14g's global route stage was still in its repair rounds when this record was
+written, so its figures after repair, its antenna check and its database are not
+recorded. The worst path of its first route (-411.0 ps at SS before repair) was not
+read. The relay's worst path from it is no better than in P14f (-30.3 ps at the clock
+tree), and its end point was not read. Detailed route, the ECOs, the final outputs and ``make signoff``
+were not run, so the check has not read a final database.

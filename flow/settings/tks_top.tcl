@@ -150,9 +150,10 @@ set place_bank_inset      2.0
 # The threshold relay drives every bank and every merge node, so it belongs to
 # no bank. Its 27 registers take the names of bank 0's relay inputs, which
 # would put it in bank 0's set by name, 250 um west of the heap root that
-# drives it. It is placed in the strip halfway from the heap root to the
-# strip's middle, so that the root's wire into it and its own wire to the
-# farther banks share the cycle.
+# drives it. It is placed in the heap root's column, halfway between the strip
+# and the merge band, so that its wires down to the banks and up to the merge
+# nodes are equal and none of them crosses the tile row. Placed in the strip
+# under tile 6, its wires to the merge nodes filled the merge band over tile 7.
 set place_relay_group     threshold_relay
 set place_relay_registers {g_bank\[0\].u_feeder.relay_*}
 set place_dont_use        {*_SL}
