@@ -198,6 +198,14 @@ Feeder inputs, worst tile (ps)         -64.2 (4)  -33.1 (0)  -26.5 (4)
 Feeder inputs, hold FF (ps)            +66.8      +72.1      +63.4
 =====================================  =========  =========  =========
 
+P14g's worst path from the relay runs from ``relay_query_abort[0]`` to merge leaf
+3's ``aborted[0]``. The relay's registers take bank 0's feeder names, so the clock
+tree stage (``feeder_bank`` in ``flow/cts_top.tcl``) hangs them on the strip's feeder
+branch, now up in the heap root's column. The relay is clocked at 530.0 ps and the
+merge node at 353.9 ps, and the data path takes 692.8 ps. The register tree would
+remove that skew from the paths into the merge nodes and add it to those into the
+banks, where hold must then be read. It was not tried.
+
 ``make top-check-banks BANK_STAGE=10_cts`` passes on P14g (0 of 1,288 registers
 outside their spans, the relay at x 282.9 to 285.6 um and y 55.6 to 58.9 um), and
 ``make top-check-banks-fails BANK_STAGE=10_cts`` fails as it must (1,288).
@@ -209,5 +217,5 @@ P14g's global route stage was still in its repair rounds when this record was
 written, so its figures after repair, its antenna check and its database are not
 recorded. The worst path of its first route (-411.0 ps at SS before repair) was not
 read. The relay's worst path from it is no better than in P14f (-30.3 ps at the clock
-tree), and its end point was not read. Detailed route, the ECOs, the final outputs and ``make signoff``
+tree), and its clock was not moved to the register tree. Detailed route, the ECOs, the final outputs and ``make signoff``
 were not run, so the check has not read a final database.
