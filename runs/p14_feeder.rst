@@ -184,6 +184,28 @@ P14g        432,937      36.8%     0          -411.0              -113.2
 All three first routes used the 30 congestion iterations (P13b 29), so the margin of
 the merge band is small in every one of them.
 
+P14g's stage then completed its two repair rounds with no overflow in either route.
+Its final figures, with global-route parasitics and ``scan_en`` held at 0
+(``11_global_route.rpt``), against P13b's at the same stage, are:
+
+==========================  ===========  ===========
+Figure                      P13b         P14g
+==========================  ===========  ===========
+Wire (um)                   424,236      437,620
+Overflow                    0            0
+Setup SS, worst (ps)        -113.6       -6.9
+Setup SS, total (ps)        -1,144.1     -10.3
+Hold FF, worst (ps)         -20.7        -32.0
+Hold FF, total (ps)         -3,768.0     -5,855.0
+==========================  ===========  ===========
+
+Before repair the worst end point was merge root's ``u_out_gate.u_icg/ENA`` (-267.0
+ps after the first design repair). With placement parasitics on P14g's global route
+database (``scripts/feeder_paths.tcl``) the relay reads -47.6 ps from it and +341.4 ps
+into it at SS, -34.2 ps and -45.3 ps of hold at FF, and the feeder inputs' worst is
+-16.6 ps at SS (tile 0) and +63.6 ps of hold at FF. ``make top-check-banks
+BANK_STAGE=11_global_route`` passes.
+
 At the clock tree, with placement parasitics (``scripts/feeder_paths.tcl``), the
 relay and the feeder inputs read as follows:
 
@@ -213,9 +235,7 @@ outside their spans, the relay at x 282.9 to 285.6 um and y 55.6 to 58.9 um), an
 Not run
 =======
 
-P14g's global route stage was still in its repair rounds when this record was
-written, so its figures after repair, its antenna check and its database are not
-recorded. The worst path of its first route (-411.0 ps at SS before repair) was not
-read. The relay's worst path from it is no better than in P14f (-30.3 ps at the clock
-tree), and its clock was not moved to the register tree. Detailed route, the ECOs, the final outputs and ``make signoff``
-were not run, so the check has not read a final database.
+The relay's worst path from it is no better than in P14f (-30.3 ps at the clock
+tree), and its clock was not moved to the register tree. Detailed route, the ECOs,
+the final outputs and ``make signoff`` were not run, so the check has not read a
+final database.

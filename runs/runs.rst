@@ -81,7 +81,7 @@ extracted. Empty cells were not measured.
    P14f  tks_top   detailed placement  -3.3    -0.011  +16.6                             ``p14_feeder.rst``
    P14f  tks_top   clock tree          -33.1   -0.719  -48.1                             ``p14_feeder.rst``
    P14f  tks_top   global route, stop                           132                      ``p14_feeder.rst``
-   P14g  tks_top   first global route  -411.0  -32.61  -113.2   0                        ``p14_feeder.rst``
+   P14g  tks_top   global route        -6.9    -0.010  -32.0    0                        ``p14_feeder.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -97,7 +97,5 @@ database, run without a tile sign-off in its folder (it failed ``levels`` and
 ``make handoff`` on P12h's databases and P13d ``make handoff`` after P13b in its checkout.
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
-P14g's row is its first global route, before the repair rounds, where P13b's reads
--62.8 ps, -9.420 ns and -26.3 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's
 database; the stage's own report, with ``scan_en`` free, reads -417.1 ps.
