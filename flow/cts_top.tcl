@@ -222,10 +222,14 @@ set strip_y  [expr {([[$block getCoreArea] yMin] + [lindex $tiles 0 3]) / 2}]
 set bank_x   [lmap tile $tiles { expr {([lindex $tile 1] + [lindex $tile 2]) / 2} }]
 
 # The bank of a feeder register, by the names that they take from the nets
-# they drive, or -1
+# they drive, or -1. The threshold relay takes bank 0's names but stands by
+# the heap root, so it stays on the register tree: on the strip's branch it
+# was clocked 176 ps after the merge nodes that it drives (run P14g).
 proc feeder_bank {name} {
+    global place_relay_registers
     set name [string map {\\ {}} $name]
-    if {[regexp {^g_bank\[(\d+)\]\.(?:u_feeder|feed_)} $name -> bank]} { return $bank }
+    if {[string match $place_relay_registers $name]} { return -1 }
+    if {[regexp {^g_bank\[(\d+)\]\.(?:u_feeder|feed_|tile_)} $name -> bank]} { return $bank }
     if {[regexp {^bank(\d+)_} $name -> bank]} { return $bank }
     return -1
 }
