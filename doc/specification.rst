@@ -248,6 +248,24 @@ Data flows north through the tiles and east along the north band to the heap.
                                                                at the north
    ===============  =========================================  =============================
 
+Each bank's feeder set is the registers that drive its tile's feeder pins
+(``in_score``, ``in_qid``, ``in_last``, ``in_valid``, ``qrun``, ``qclear``,
+``thr_score``, ``thr_qid``, ``thr_valid`` and ``core_rst_n``) or the bank's own output
+ports (``bankN_credit`` and ``bankN_thr*``), through buffers and inverters only. Every
+register of a set must lie in the strip under its own tile, within the tile's width
+plus 1.0 um on either side (half the 2.0 um channel that the flow allows), and the
+logic ahead of it is placed freely. Synthesis keeps one copy of each register that
+the RTL gives per bank or per merge node, so that no bank shares a register with
+another. Each set holds 161 registers.
+
+The threshold relay belongs to no bank, because it drives every bank and every merge
+node. It is placed in the heap root's column, at the mean x of the registers that feed
+it, and halfway in y between the middle of the strip and the middle of the merge band.
+Its wires down to the banks and up to the merge nodes are then of equal length, and
+neither crosses the tile row. A relay in the strip sends its wires to the merge nodes
+over the tiles into the merge band, and in run P14f they filled the band over tile 7,
+so that global route failed. In run P14g its 27 registers were held at (284.2, 57.8) um.
+
 5.2 Pins
 --------
 
