@@ -180,6 +180,7 @@ TILE_VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef $(TILE)/final.v $(TILE_
 TILE_VIEW_ENV    := $(TILE_ENV) VIEW_SDC=$(TILE_VIEW_SDC)
 
 tile-views: tile-final-outputs
+	mkdir -p $(TILE_VIEWS)
 	$(STAGE) $(TILE_VIEWS)/sdc.stamp --log $(TILE)/logs/views_sdc.log \
 	    --inputs $(TILE)/final.odb $(TILE)/final.spef flow/handoff_sdc.tcl $(TILE_COMMON) \
 	    --outputs $(TILE_VIEW_SDC) \
