@@ -37,15 +37,30 @@ if {$design eq "tks_tile"} {
         }
     }
 } else {
-    # One group in the feeder strip under each tile and one in the merge
-    # band over it, and a grid of three by four in the east column
-    set east 0
+    # One group in the feeder strip and one in the merge band at each channel
+    # east of a tile, where no tile pin stands. Groups at the tiles' middles
+    # stood in the pin fields, and global route overflowed beside tile 7's
+    # (run P14b).
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            lappend tiles [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+        }
+    }
+    set tiles [lsort -integer -index 0 $tiles]
+    set east  [lindex $tiles end 1]
+    set macro_west [$core xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tile_master} {
+            set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}]
+        }
+    }
     for {set bank 0} {$bank < 8} {incr bank} {
-        set box [[$block findInst [format {g_bank\[%d\].u_tile} $bank]] getBBox]
-        set x   [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend centres spare_strip$bank $x [um [expr {([$core yMin] + [$box yMin]) / 2}]]
-        lappend centres spare_band$bank  $x [um [expr {([$box yMax] + [$core yMax]) / 2}]]
-        set east [expr {max($east, [$box xMax])}]
+        lassign [lindex $tiles $bank] - xmax ymin ymax
+        set next [expr {$bank < 7 ? [lindex $tiles [expr {$bank + 1}] 0] : $macro_west}]
+        set x    [um [expr {($xmax + $next) / 2}]]
+        lappend centres spare_strip$bank $x [um [expr {([$core yMin] + $ymin) / 2}]]
+        lappend centres spare_band$bank  $x [um [expr {($ymax + [$core yMax]) / 2}]]
     }
     set west  [um [expr {$east + round($tile_channel / 2 * $dbu)}]]
     set width [expr {[um [$core xMax]] - $west}]
