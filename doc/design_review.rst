@@ -16,7 +16,9 @@ and each fix is now part of the specification or the interface document.
 ===========
 
 The table below gives each finding, its fix and the bench run or flow run that covers
-it. Bench runs are named by their ``+test`` argument.
+it. Bench runs are named by their ``+test`` argument. Cases F1 to F16 came from the
+flow's own runs, F17 to F21 from the review of release 1.0, and V1 to V3 from the
+review of the plan for release 1.1.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -182,6 +184,46 @@ it. Bench runs are named by their ``+test`` argument.
      - Flat timing missed setup by 2.6 ps at SS at tile 4's filter behind its ``in_valid`` pin, which the top read at +10.0 ps through the tile's view (run P12h). The view's check values are scalars at the tile SDC's input transitions (20 ps data, 40 ps clock), where the top drives the pin at 33 ps and the clock pin at 19 ps; the path starts at a scan register, which the resizer may not touch, so no round of the last ECO changed it.
      - The last ECO adds 13 ps to the setup uncertainty at the tiles' clock pins (the largest view-over-flat difference at the feeder inputs), and gives a launch scan register its SLVT twin where a setup path from it stays under the margin and its hold stays above 5 ps.
      - the last ECO's report of run P13a (one register swapped, ``in_valid`` from -3.0 to +14.2 ps with the margin), then ``make flat-timing`` in run P13b
+   * - V1
+     - high
+     - A bank's set found by name takes the shared threshold relay, whose 27 registers carry names of the form ``g_bank[0].u_feeder.relay_*``, and holds it at the west end, 200 to 250 um from the heap root, where its path (+18.8 ps at SS in run P13b) would fail.
+     - Each bank's set is the registers that drive its tile's feeder pins or the bank's own ports, found by tracing the netlist. The relay is a named group of its own (``threshold_relay``), placed by its data flow, and the clock tree keeps it on the register tree.
+     - the clock tree of P14g (relay path -30.3 to +22.1 ps at SS, placement parasitics); the top of P14b
+   * - V2
+     - medium
+     - A spare flip-flop on no scan chain, or without a clock, fails the sign-off command's floorplan and constraint checks.
+     - The spare flip-flops are created after the power grid and before scan replacement, on core_clk and ``scan_en``, with D tied low, so that stitching and the clock tree take them like every other flip-flop.
+     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of P14b
+   * - V3
+     - medium
+     - Sign-off takes one Liberty view per corner, so separate early and late views of a level cannot both be given to it.
+     - The check arcs carry the SDC's derates in their tables, and the clock-to-output arcs are derate-free, so that the parent's 5% derates give the early and late arcs. Each output has a late and an early arc, the early one under a condition on the clock pin that is never constant.
+     - ``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
+   * - F17
+     - high
+     - The tile's view gave each input one setup and one hold value at the tile SDC's transitions and one clock-to-output table from the late analysis: 432 checks at SS within 100 ps of zero slack differed from flat timing by more than 5 ps, up to 44.1 ps (run P13a). The release covered it with a 13 ps margin at the tile clock pins and a 0.91 early derate on the tiles.
+     - Check arcs are tables over the clock-pin and data-pin transitions, clock-to-output arcs tables over the clock-pin transition and the load, with a max_transition at each pin at the top of its table's range. The margin and the derate are taken out.
+     - TILE_``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
+   * - F18
+     - high
+     - The top's own Liberty, through which the die times sixteen copies of the block, had never been compared with the top's netlist.
+     - ``make top-agreement`` times every port under a wrapper through the view and from the netlist with the tiles flat, with the budgets' driver, a weaker and a stronger one. The writer moves the clock arcs by the difference between the budgets' driver on the port net's wire and on its lumped load, which the tables would otherwise count twice.
+     - TOP_``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
+   * - F19
+     - medium
+     - Synthesis shared the feeders' equal run, abort, reset and threshold valid registers across the banks, and the merge nodes' abort registers, and the feeder regions constrained nothing (finding F15).
+     - Synthesis keeps every register of the feeders and merge nodes, one a bank or node. Each bank's set is held in its tile's span, plus half a channel, through global placement and put back after legalization, and ``make top-check-banks`` fails on any bank register outside its span.
+     - ``make top-check-banks`` and its failing case (P14f, P14g: 0 of 1,288 outside at placement and clock tree, where P13b had 99); the top of P14b
+   * - F20
+     - medium
+     - No arrival at the SRAM clock pins was planned, and the top's worst setup path was a level-4 SRAM read into level 3 at +0.9 ps (run P13b), whose clock leaf arrives late.
+     - Not fixed. A plan per SRAM pin from P13b's sign-off timing is in the run record of P14. Two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the east column's branch holds no point earlier than the leaves already used.
+     - runs P14r and P14t (record P14); open
+   * - F21
+     - medium
+     - The layout had no spare cells, so a metal-only ECO had nothing to use.
+     - Each level carries groups of eleven RVT spares with their own tie cells, two of them scan flip-flops on the chains (tile 8 groups, top 28).
+     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of P14b2
 
 2. Alternatives not taken
 =========================

@@ -375,11 +375,19 @@ given in section 8.
 8. Known limitations
 ====================
 
-Both levels sign off, and flat timing of both together passes at SS and FF in both
-modes: ``make signoff`` ran once from a clean checkout (run P13b), with the release
-bars too. The top keeps +0.9 ps of setup at SS (+157.1 ps at TT, +224.7 ps at FF) and
-+5.0 ps of hold at FF (+16.4 ps at SS), with no slew or capacitance miss; flat timing
-reads the same +0.9 ps at SS and +5.0 ps of hold at FF. The open items are listed
+Release 1.0 (commit ``e55dd99``, run P13b) is the signed-off block. Both levels sign
+off, and flat timing of both together passes at SS and FF in both modes. Its top
+keeps +0.9 ps of setup at SS and +5.0 ps of hold at FF. Its views give each input
+one setup and one hold value at the tile SDC's transitions (20 ps on data, 40 ps on
+the clock) and one clock-to-output table from the late analysis, so a chip that times
+release 1.0 through its views must allow for differences of up to 44.1 ps in setup
+and 23.4 ps in hold against flat timing (run P13a), or time the tiles flat.
+
+The views that this checkout writes, for release 1.1, hold tables over the pin
+transitions and a late and an early clock-to-output arc, within the limits of
+section 3. On release 1.0's databases they agree with flat timing within 3.2 ps
+(tile) and 4.1 ps (top, with the budgets' driver, a BUFx2 or a BUFx12f on the clock
+port), run P14m. Release 1.1 has not signed off yet. The open items are listed
 below, each with its latest figure and the run that made it.
 
 .. table:: Open items
@@ -387,33 +395,25 @@ below, each with its latest figure and the run that made it.
    ======================  ================================================  ============  ==========
    Item                    Figure                                            Run           Limit
    ======================  ================================================  ============  ==========
-   Views against flat      at SS up to -44.1 ps of setup (tile 6's           P13a          5 ps
-                           ``out_ready``) and -23.4 ps of hold at the tile
-                           outputs, flat below the view, since a view holds
-                           one clock-to-output table; at FF up to 16.2 ps
+   Release 1.1 sign-off    top not signed off                                P14b
+   Views against flat      within 3.2 ps (tile) and 4.1 ps (top) on          P14m          5 ps
+                           release 1.0's databases, not yet run on the
+                           rebuilt design
+   SRAM clock arrival      planned per pin, not built (the tree offers no    P14t
+                           earlier point near L4/0's read clock)
    SRAM power in the drop  8.05 mW an SRAM (Liberty and the limits' 2 mW)    P13b          2 mW
    ======================  ================================================  ============  ==========
 
-The views give each tile input one setup value, at the tile SDC's input
-transitions (20 ps on data, 40 ps on the clock). Where the top drives a tile pin
-more slowly or its clock pin more sharply, flat timing reads the pin worse: at the
-feeder inputs by 7.5 to 13.0 ps, which the top's last ECO covers with 13 ps more
-setup at the tile pins, and at tile 6's ``out_ready``, driven at 175 ps, by 44.1 ps,
-where flat timing still meets it (+38.8 ps). A chip that times the block through the
-tile's views should add that margin, or time the tiles flat. The top's static drop
-was 1.34% on VDD and 1.72% on VSS (run P13b, limit 2.0%), every port register lay
-within 41.3 ps of the mean at SS (limit 45.5 ps), and the die is the outline fixed at
-RTL freeze, 353.160 x 117.720 um.
-
-Three weaknesses remain that the sign-off passes. The reset value of query 3's run
+Two weaknesses remain that the sign-off passes. The reset value of query 3's run
 flag in the threshold relay is a mutant that the testbench does not catch (29 of 30
 mutants caught at the top, run P13b). The testbench cannot reach it from
 the ports, since the flag is set for one cycle only, in which no credit is free. The
 testbench checks the latencies of the relay, 2 cycles to the bank ports and 3 to the
 filters, inside the design only in builds with ``INTERNAL_PROBES``, which the sign-off
 does not set, and it checks the update edge of the filter at the ports in all runs.
-Synthesis merges the equal run and abort registers of the feeders across the banks
-into one set, which is placed with the feeder of bank 0.
+In release 1.0 synthesis merged the equal run and abort registers of the feeders
+across the banks into one set, placed with the feeder of bank 0. This checkout keeps
+them one a bank.
 
 9. Spare cells
 ==============
@@ -426,7 +426,7 @@ outputs of the combinational spares are open. The two flip-flops hold D low, are
 from core_clk and lie on the scan chains of section 4. The cells are locked, and
 the combinational spares, the ties and the tie nets are marked do-not-touch, so that
 no later step moves, resizes or removes them. The locations below are the lower left
-corners of the cells, from the spare stage of run P14s.
+corners of the cells, from the spare stage of run P14s (tile) and P14b (top).
 
 .. table:: Cells of a spare group, offset from the group's corner
 
@@ -465,30 +465,30 @@ NAND2 of group 5 is ``spare5_nand`` inside ``g_bank[3].u_tile``.
    spare7            21.276      82.890      tile core
    ================  ==========  ==========  ============================
 
-The top holds 28 groups: one in the feeder strip under each tile, one in the merge
-band over it, and twelve in the east column.
+The top holds 28 groups: one in the feeder strip and one in the merge band at the
+channel east of each tile, and twelve in the east column.
 
 .. table:: Spare groups of the top
 
    ================  ==========  ==========  ============================
    Group             x um        y um        Place
    ================  ==========  ==========  ============================
-   spare_strip0      15.336      4.320       feeder strip, under tile 0
-   spare_strip1      47.952      4.320       feeder strip, under tile 1
-   spare_strip2      81.864      4.320       feeder strip, under tile 2
-   spare_strip3      115.128     4.320       feeder strip, under tile 3
-   spare_strip4      147.744     4.320       feeder strip, under tile 4
-   spare_strip5      181.656     4.320       feeder strip, under tile 5
-   spare_strip6      214.920     4.320       feeder strip, under tile 6
-   spare_strip7      247.536     4.320       feeder strip, under tile 7
-   spare_band0       15.336      110.160     merge band, over tile 0
-   spare_band1       47.952      110.160     merge band, over tile 1
-   spare_band2       81.864      110.160     merge band, over tile 2
-   spare_band3       115.128     110.160     merge band, over tile 3
-   spare_band4       147.744     110.160     merge band, over tile 4
-   spare_band5       181.656     110.160     merge band, over tile 5
-   spare_band6       214.920     110.160     merge band, over tile 6
-   spare_band7       247.536     110.160     merge band, over tile 7
+   spare_strip0      31.968      4.320       feeder strip, east of tile 0
+   spare_strip1      65.232      4.320       feeder strip, east of tile 1
+   spare_strip2      97.848      4.320       feeder strip, east of tile 2
+   spare_strip3      131.760     4.320       feeder strip, east of tile 3
+   spare_strip4      165.024     4.320       feeder strip, east of tile 4
+   spare_strip5      197.640     4.320       feeder strip, east of tile 5
+   spare_strip6      231.552     4.320       feeder strip, east of tile 6
+   spare_strip7      264.816     4.320       feeder strip, east of tile 7
+   spare_band0       31.968      110.160     merge band, east of tile 0
+   spare_band1       65.232      110.160     merge band, east of tile 1
+   spare_band2       97.848      110.160     merge band, east of tile 2
+   spare_band3       131.760     110.160     merge band, east of tile 3
+   spare_band4       165.024     110.160     merge band, east of tile 4
+   spare_band5       197.640     110.160     merge band, east of tile 5
+   spare_band6       231.552     110.160     merge band, east of tile 6
+   spare_band7       264.816     110.160     merge band, east of tile 7
    spare_column0     279.018     15.120      east column
    spare_column1     307.638     15.120      east column
    spare_column2     336.258     15.120      east column

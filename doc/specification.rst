@@ -318,8 +318,8 @@ of a group's centre along each axis. The channels between the tiles are the
 exception, up to 54 um from a group, and a fix there takes a spare from the strip
 or the band. In
 the tile, two columns of four groups divide the core into cells of 14.5 x 23.5 um. At
-the top, one group stands in the feeder strip under each tile and one in the merge
-band over it, 33.3 um apart, and the east column holds a grid of three by four at a
+the top, one group stands in the feeder strip and one in the merge band at the
+channel east of each tile, 33.3 um apart, where no tile pin stands, and the east column holds a grid of three by four at a
 pitch of 28.6 x 28.9 um. Each group is placed at the free sites nearest its
 centre, clear of taps and macros, and locked there before global placement. The
 spare flip-flops lengthen the tile's three chains by 16 flip-flops in all and the
