@@ -32,15 +32,15 @@ tile signs off again, 26 checks passed, and its figures were recorded::
 
 .. table:: Tile before and after (P8 and P9a)
 
-   ======================  ==========  ==========
-   Figure                  P8          P9a
-   ======================  ==========  ==========
-   Setup SS, func          +11.2 ps    +23.6 ps
-   Hold FF                 +7.6 ps     +6.8 ps
-   RVT, SLVT               32.0%, 0.6% 32.0%, 1.1%
-   Cells (synthesis)       8,754       8,793
-   Power                   1.11 mW     1.10 mW
-   ======================  ==========  ==========
+   ======================  ============  ============
+   Figure                  P8            P9a
+   ======================  ============  ============
+   Setup SS, func          +11.2 ps      +23.6 ps
+   Hold FF                 +7.6 ps       +6.8 ps
+   RVT, SLVT               32.0%, 0.6%   32.0%, 1.1%
+   Cells (synthesis)       8,754         8,793
+   Power                   1.11 mW       1.10 mW
+   ======================  ============  ============
 
 P9b: the tile's views
 =====================

@@ -82,6 +82,18 @@ extracted. Empty cells were not measured.
    P14f  tks_top   clock tree          -33.1   -0.719  -48.1                             ``p14_feeder.rst``
    P14f  tks_top   global route, stop                           132                      ``p14_feeder.rst``
    P14g  tks_top   global route        -6.9    -0.010  -32.0    0                        ``p14_feeder.rst``
+   P14m  both      views on P13b                                                         ``p14_closure.rst``
+   P14s  tks_tile  sign-off (trial)    +19.2   0.0     +5.4               0    1,856     ``p14_closure.rst``
+   P14s  tks_top   clock tree          -364.4          -0.8                              ``p14_closure.rst``
+   P14r  tks_top   global route        -116.9  -0.764  -19.8    0                        ``p14_closure.rst``
+   P14t  tks_top   clock tree          -46.0           -10.9                             ``p14_closure.rst``
+   P14a  tks_tile  sign-off (PASS)     +19.2   0.0     +5.4               0    1,856     ``p14_closure.rst``
+   P14a  tks_top   global route, stop                           126                      ``p14_closure.rst``
+   P14b  tks_top   global route, stop                           5                        ``p14_closure.rst``
+   P14b  tks_top   global route        -260.2  -11.23  -110.8   0                        ``p14_closure.rst``
+   P14b  tks_top   routed, extracted   -290.9  -12.62  -120.3                            ``p14_closure.rst``
+   P14b  tks_top   timing ECO          -188.6          -37.8                             ``p14_closure.rst``
+   P14b  tks_top   last ECO, stop                                                        ``p14_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -95,6 +107,16 @@ P13a is the sign-off of the last ECO with the tile-input margin on P11g's
 database, run without a tile sign-off in its folder (it failed ``levels`` and
 ``record`` for that alone); P13b is ``make signoff`` from a clean checkout, P13c
 ``make handoff`` on P12h's databases and P13d ``make handoff`` after P13b in its checkout.
+P14m ran the new view writer and both agreement checks on P13b's databases. P14s
+is the spare cells' trial (its tile is P14a's, byte for byte in every figure), whose
+clock tree figures are the stage report's with ``scan_en`` free. P14r and P14t are the
+two builds of the SRAM clock plan on P13b's placement, P14t's figures read on its
+database with ``scan_en`` at 0. P14a is ``make signoff`` from a clean checkout,
+resumed in the same checkout after its tile's views stopped on a missing folder, and
+P14b the top alone on P14a's tile with the feeder changes, built again from its spare
+stage after its first global route overflowed. P14b's timing ECO row is its routed
+and extracted database after the ECO, with the hold at FF, and its last ECO stopped
+on the hold repair's buffer limit (RSZ-0060).
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's

@@ -12,22 +12,52 @@ SRAMs, the results stream and an AXI4-Lite register file.
 
 ## Status
 
-Both levels of release 1.0 sign off, and so does flat timing. `make signoff` ran
-once as one command from a clean checkout of commit `e55dd99` with an empty build
-folder (run P13b): `SIGNOFF PASS tks_tile`, `SIGNOFF PASS tks_top`, and every own
-check passes, flat timing at SS and FF in both modes among them; with `--release`
-both levels pass too. P13 gave the top's last ECO a 13 ps setup margin at the tiles'
-input pins, where the tile's view reads up to 13.0 ps better than flat timing, and
-let it give a launching scan register its SLVT twin: the miss of P12h at tile 4's
-filter, behind its `in_valid` pin, went from -2.6 ps to +13.8 ps, and flat timing now
-reads +0.9 ps of setup at SS (the same heap path as the sign-off). Two items stay open in `signoff/pending`: the agreement
-of the tile's views with flat timing is outside 5 ps at some tile pins (flat timing
-passes at all of them), and the locked limits load each SRAM with 8.05 mW in the
-drop analysis where the requirements assume 2 mW. `make handoff` then built and read
-back every hand-off view in the same checkout (run P13d). The RTL is frozen
-(specification, section 10). Release 1.0 is built from commit `e55dd99`. Figures come
-from the runs named in `runs/runs.rst`. Figures of the top rest on the SRAMs'
-typical-only Liberty and are estimates.
+Release 1.0 is the released design. It is built from commit `e55dd99`, where
+`make signoff` ran once as one command from a clean checkout with an empty build
+folder (run P13b): `SIGNOFF PASS tks_tile`, `SIGNOFF PASS tks_top`, every own check
+passing, flat timing at SS and FF in both modes among them, and both levels pass
+with `--release` too. `make handoff` built and read back every hand-off view in the
+same checkout (run P13d). Its figures are given in the first table below and its
+records in `runs/p13_closure.rst`. The RTL is frozen (specification, section 10).
+Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on the
+SRAMs' typical-only Liberty and are estimates.
+
+The checkout holds the rebuild towards release 1.1, which has not signed off yet
+(second table, record `runs/p14_closure.rst`). It changes both levels from synthesis
+or the power grid on:
+
+- Timing views of both levels give each check as a table over the clock-pin and
+  data-pin transitions, with the SDC's derates, and each clock-to-output as
+  derate-free tables over the clock-pin transition and the load, with a late and an
+  early arc. Each input carries a max_transition at the top of its table (320 ps,
+  160 ps at the clocks), which the parent's repair and slew check keep to. The top's
+  own view moves its clock arcs by the budgets' driver on the port net's wire.
+  `make view-agreement` and `make top-agreement`, both in `make signoff`, compare
+  the views with flat timing and fail on a difference over 5 ps within 100 ps of
+  zero slack. On release 1.0's databases the tile's views agree within 3.2 ps and the
+  top's within 4.1 ps (run P14m). The last ECO's 13 ps margin at the tile clock pins
+  and the 0.91 early derate on the tiles are gone.
+- Spare cells: eleven RVT spares with their own ties a group, two of them scan
+  flip-flops on the chains, 8 groups in the tile and 28 at the top (feeder strip and
+  merge band at the channels beside each tile, and the east column).
+- Synthesis keeps the feeders' and merge nodes' registers one a bank or node, each
+  bank's register set is held in its tile's span, `make top-check-banks` fails on
+  one outside, and the threshold relay is a group of its own by the heap root, on the
+  register tree.
+
+What release 1.1 has reached: the tile, built by
+`make signoff` from a clean checkout (run P14a, resumed in the same checkout after
+its views' folder was added to the flow), signs off with `SIGNOFF PASS tks_tile`
+(25 passed), and its scan flush and reset X checks pass with their failing cases.
+The top of release 1.1 does not sign off yet. Without the feeder changes (P14a) its first global route overflowed 126 times over tiles 6 and
+7. With them, on P14a's tile (P14b), it routed once the strip's and band's spare
+groups moved to the channels between the tiles, but came out of routing at
+-290.9 ps of setup and -120.3 ps of hold at SS, with up to 915 ps of slew on the
+merge root's nets and 440 ps at three east-column clock leaves that the tree hung on
+a merge-band net 107 um away. The timing ECO left -188.6 ps of setup and -37.8 ps
+of hold at FF once rerouted, and the last ECO stopped on its hold repair's buffer
+limit (RSZ-0060), so the rebuilt top has no final database. The SRAM clock plan is
+not built (below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -59,69 +89,63 @@ typical-only Liberty and are estimates.
 | Named paths after Vt recovery | met | heap level 2 +18.8 ps, merge compare-and-pop +30.5 ps, heap root compare +59.1 ps, threshold relay +18.8 ps setup at SS; hold met at SS and FF | `make vt-mix`, run P13b |
 | Top power, sustained workload | | 64.9 mW | run P13b |
 
-What P13 changed, with the run record `runs/p13_closure.rst`:
+The figures that release 1.1 has reached are listed below.
 
-- The cause of the flat miss: the tile's view gives each input pin one setup value,
-  computed at the tile SDC's input transitions (20 ps data, 40 ps clock), while the
-  top drives tile 4's `in_valid` at 33 ps and the tile's clock pin at 19 ps; at those
-  transitions the tile's own timing gives 482.6 ps of setup at the pin where the view
-  gives 472.0 ps. The path starts at a feeder's scan register, which the resizer may
-  not touch (`dont_use SDF*`), so no round of P12h's last ECO changed it.
-- The last ECO now adds 13 ps (the largest view-over-flat difference at the feeder
-  inputs in P12h) to the setup uncertainty at the tiles' clock pins
-  (`flow/tile_input_margin.tcl`, which checks that the slack of the worst path into a
-  tile moves by exactly that much, and was seen to stop on a wrong base), and gives a
-  launching scan register its SLVT twin where a setup path from it stays under the
-  margin and its functional hold stays at 5 ps or more. In P13a and P13b it swapped
-  one register, tile 4's `tile_valid`: `in_valid` from -3.0 to +14.2 ps with the
-  margin; the rest of both rounds repeated P12h's.
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Tile sign-off | SIGNOFF PASS | PASS, 25 passed | run P14a |
+| Tile setup, routed | met at SS | +19.2 ps (SS), +255.5 ps (TT), +328.3 ps (FF) | run P14a |
+| Tile hold, routed | met | +5.4 ps (FF), +14.1 ps (TT), +23.8 ps (SS) | run P14a |
+| Tile static IR drop | 1.0% | 0.22% (VDD), 0.20% (VSS) | run P14a |
+| Tile port register skew | stated | 16.7 ps | run P14a |
+| Tile power, sustained workload | | 1.167 mW (1.094 mW in release 1.0) | run P14a |
+| Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.1% SLVT, 32.0% RVT | run P14s, whose tile is P14a's |
+| Tile scan chains | 1,500 flip-flops or fewer | 898, 896, 897 | run P14a |
+| Spare cells | stated | tile 88 in 8 groups, top 308 in 28 | runs P14a, P14b |
+| Tile views against flat timing | within 5 ps | within 3.2 ps (SS and FF, func and shift) | run P14m, release 1.0's databases |
+| Top view against its netlist | within 5 ps | within 4.1 ps (three drivers, SS and FF, func and shift) | run P14m, release 1.0's databases |
+| Bank registers outside their spans | none | 0 of 1,288 (release 1.0: 99) | runs P14g and P14b, placement to the routed database |
+| Top, first global route | no overflow | none, 447,850 um of wire (release 1.0: 424,236 um) | run P14b |
+| Top, routed and extracted, func | met | -290.9 ps setup, -120.3 ps hold (SS) | run P14b |
+| Top, after the timing ECO | met | -188.6 ps setup (SS), -37.8 ps hold (FF) | run P14b |
+| Top sign-off | SIGNOFF PASS | not reached: the last ECO stopped (RSZ-0060) | run P14b |
 
-What P12 changed (record `runs/p12_closure.rst`): the last ECO after the net renaming
-(`flow/last_eco_top.tcl`, `make top-last-eco`), which repairs slew, setup to 10 ps and
-hold to 5 ps on the routed database from an extraction of its own, legalizes only the
-cells that it adds or resizes and routes only the nets that they change, in two
-rounds; it took P11g's top from -237.7 to +0.8 ps of setup at SS and from -2.1 to
-+5.0 ps of hold at FF. Two placements of the merge root's output register (P12a,
-P12b) and an ECO that keeps the global routes (P12c) were tried and not kept.
+Open: release 1.1 is not signed off, as above. Its SRAM clock plan is not built: a
+plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
+and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
+east column's branch of the tree holds no point earlier than the leaves already used
+(L4/0's read clock, which launches release 1.0's worst path, stayed 27 ps late).
+In `signoff/pending`: the views' agreement checks have not yet passed in a
+`make signoff` of the rebuilt design, and the locked limits load each SRAM with
+8.05 mW in the drop analysis where the requirements assume 2 mW.
 
-Open, each in `signoff/pending` with its figure: the agreement of the tile's views
-with flat timing at the tile pins (`make view-agreement`, run P13a, func): at SS the
-largest differences are at tile 6's `out_ready` (setup, flat below the view, where a
-top INVx1 drives the pin at 175 ps) and at the tile outputs (hold, flat below the
-view, since the view's one clock-to-output table comes from the late analysis); the
-SRAM power that the locked limits use for the drop (8.05 mW an SRAM against the
-requirements' 2 mW). The next step for the views is a view writer that builds check
-tables over the data and clock transitions and an early clock-to-output of its own;
-it changes the top's inputs from synthesis on.
-
-Known weaknesses: the top's setup at SS keeps only +0.9 ps (P13b), at a level-4
-SRAM's read into level 3, whose SRAM clock leaf arrives late on the register tree;
-the relay's reset value of query 3's run flag is a surviving mutant, which the bench
-cannot reach from the ports (the flag is set for one cycle in which no credit is
-free); the bench's latency checks of the threshold relay look inside the design and
-run only in builds with `INTERNAL_PROBES`, which the sign-off command does not set,
-while its port-level check of the filter's update edge runs in every run; synthesis
-merges the feeders' equal run and abort registers across the banks into one, and
-the merge nodes' abort registers into one copy; the feeder regions are regions
-without a group, which this placer does not read, so they constrain nothing (in
-P11g's final database 60 of their 1,269 cells stand outside their boxes, up to
-249.5 um away); with a group the placer diverged (GPL-0305); they stay as they ran,
-and the strip's clock branch alone meets the port-register skew; the clock-arrival
-procedure is repeated in `flow/cts_top.tcl` and `flow/feeder_leaves.tcl`, the net
-and legalization procedures of the ECO in `flow/last_eco_top.tcl` (moving them to a
-shared file would change the ECO stage's inputs and rerun it), and the kit's Liberty
-list in `scripts/flat_timing.tcl` and `scripts/view_agreement.tcl`; the read-back
-checks of the hand-off views repeat a small requirement procedure in an sta and an
-OpenROAD script; the tile's hold at FF is 7.8 ps, under the 10 ps that its flow aims
-at; the last ECO's retry on a pin without access (DRT-1231) has not been exercised,
-since no run stopped there; its hold repair runs after its setup repair without the
-setup margin, so a round can end under that margin (the first round of P12h did);
-it leaves buffer removal to the timing ECO, since the resizer crashed weighing one
-in P12g; its margin at the tiles' inputs is one figure for every tile pin, 13 ps,
-which covers the feeder inputs but not tile 6's `out_ready`, where the view reads
-44.1 ps above flat timing (flat timing meets it at +38.8 ps, P13a); its swap of a
-launch register checks that register's functional hold alone and leaves its
-shift-mode hold to the hold repair that follows.
+Known weaknesses: the relay's reset value of query 3's run flag is a surviving
+mutant, which the bench cannot reach from the ports (the flag is set for one cycle in
+which no credit is free); the bench's latency checks of the threshold relay look
+inside the design and run only in builds with `INTERNAL_PROBES`, which the sign-off
+command does not set, while its port-level check of the filter's update edge runs in
+every run; the bank sets are held by moving them into their spans after global
+placement and back after legalization, so a later legalization (clock tree, global
+route, ECO) can push a register out, which `make top-check-banks` then fails but
+nothing repairs; the incremental placement pass after the sets are moved does
+nothing (GPL-0156), though its comment says it places the rest around them; the
+relay is found by its registers' names; the top view's clock arcs are moved for the
+budgets' driver, so a BUFx2 or a BUFx12f on the clock port leaves 2 to 4 ps of
+difference and a much weaker driver or a long wire more; the early clock-to-output
+arc carries a condition on the clock pin so that OpenSTA keeps both arcs, which
+another tool may read otherwise; the spare flip-flops are clocked every cycle and
+raised the tile's power by 6.7%; the middles of the channels between the tiles lie
+up to 54 um from a spare group; the tile's hold at FF is 5.4 ps (P14a), under the
+10 ps that its flow aims at; the clock-arrival procedure is repeated in
+`flow/cts_top.tcl` and `flow/feeder_leaves.tcl`, the net and legalization
+procedures of the ECO in `flow/last_eco_top.tcl`, and the kit's Liberty list in
+`scripts/flat_timing.tcl`, `scripts/view_agreement.tcl` and
+`scripts/top_agreement.tcl`; the read-back checks of the hand-off views repeat a
+small requirement procedure in an sta and an OpenROAD script; the last ECO's retry
+on a pin without access (DRT-1231) has not been exercised; its hold repair runs after
+its setup repair without the setup margin, so a round can end under that margin; it
+leaves buffer removal to the timing ECO, since the resizer crashed weighing one in
+P12g; its swap of a launch register checks that register's functional hold alone.
 
 ## Layout of the repository
 
@@ -155,9 +179,10 @@ and the early sign-off of both levels:
 Each stage of the flow is a make target (`make tile-place`, `make top-route`,
 `make top-gds`). A stage reruns only when the content of its inputs changes.
 `make signoff` builds both levels to GDS, runs the sign-off command on each, and
-then the bump check, the scan flush, the reset X check, the Vt mix and flat timing
-at SS and FF in both modes on the final netlists. From a clean checkout with an
-empty build folder it took 2 hours 56 minutes on this machine (run P13b, 15 cores,
+then the bump check, the scan flush, the reset X check, the Vt mix, flat timing at SS
+and FF in both modes on the final netlists, the feeder bank check and the agreement
+of both levels' views with their netlists. Release 1.0's, without the last two, took
+2 hours 56 minutes from a clean checkout with an empty build folder (run P13b, 15 cores,
 stages at 4 threads and detailed routing and the timing ECO at 8, sign-off at
 `-j 8`); it runs outside CI. The tile's stages took 28 minutes, the top's up to its
 final outputs 2 hours, and the two sign-off runs with the own checks 28 minutes.
