@@ -126,9 +126,9 @@ Whole builds (P14a, P14b)
 =========================
 
 P14a is ``make signoff`` from a clean clone of the timing views, the spare cells and
-the removed margins. It stopped at the tile's views, whose folder a clean build
-lacked (every earlier build had it); with that fixed, ``make signoff`` ran again in
-the same checkout and build and kept the tile's stages. The tile signed off:
+the removed margins (commit ``403c17c``). It stopped at the tile's views, whose folder a clean build
+lacked (every earlier build had it); with that fixed (commit ``9e190c0``), ``make
+signoff`` ran again in the same checkout and build and kept the tile's stages. The tile signed off:
 
 ==========================  ==========  ==========  ==========
 Figure                      P13b        P14a        Limit
@@ -158,7 +158,7 @@ P14b builds the top alone on P14a's tile with the feeder changes as well. Its fi
 global route overflowed 5 times, at the tile 7 pins in the strip and in the band
 over them, beside the spare groups that stood at the middle of tile 7 in both. The
 strip's and band's groups moved to the channels east of each tile, where no tile
-pin stands, and the top was built again from its spare stage:
+pin stands, and the top was built again from its spare stage (commit ``427a6a9``):
 
 ==================================  ==============  ==============
 Stage (functional, SS setup,        P13b            P14b

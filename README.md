@@ -45,7 +45,8 @@ or the power grid on:
   one outside, and the threshold relay is a group of its own by the heap root, on the
   register tree.
 
-What release 1.1 has reached: the tile, built by
+What release 1.1 has reached, from commits `9e190c0` (run P14a, whose tile stages
+ran from `403c17c` with the same inputs) and `427a6a9` (run P14b): the tile, built by
 `make signoff` from a clean checkout (run P14a, resumed in the same checkout after
 its views' folder was added to the flow), signs off with `SIGNOFF PASS tks_tile`
 (25 passed), and its scan flush and reset X checks pass with their failing cases.
