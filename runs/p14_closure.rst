@@ -196,6 +196,14 @@ endpoints (-22.0 ns in all). The last ECO, which is meant for the last few misse
 inserted 508 hold buffers and then stopped at its limit of 1% new buffers
 (RSZ-0060), so P14b has no final database and no sign-off.
 
+A trial of the same top without the merge band's eight spare groups (P14c, from its
+spare stage, with the band's line of the spare stage taken out in a trial copy that
+was not committed) placed at -6.9 ps (P14b -18.3 ps) and routed its first global route
+without overflow on 429,953 um of wire (P14b 432,834 um), but read -347.5 ps of
+setup and -219.5 ps of hold at SS before repair, where P14b read -295.7 and
+-86.4 ps. The band's spare groups are therefore not what spoils the routed top, and
+they stay. The trial's repair rounds had not ended when this record was written.
+
 Still to be done for release 1.1: the congestion where the merge band meets the
 east column, so that no clock net of the band feeds east-column leaves and the merge
 root's nets route without detour; then the top's sign-off with the view and bank

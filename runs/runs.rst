@@ -94,6 +94,8 @@ extracted. Empty cells were not measured.
    P14b  tks_top   routed, extracted   -290.9  -12.62  -120.3                            ``p14_closure.rst``
    P14b  tks_top   timing ECO          -188.6          -37.8                             ``p14_closure.rst``
    P14b  tks_top   last ECO, stop                                                        ``p14_closure.rst``
+   P14c  tks_top   detailed placement  -6.9    -0.030                                    ``p14_closure.rst``
+   P14c  tks_top   global route, 1st   -347.5  -140.9  -219.5   0                        ``p14_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -116,7 +118,8 @@ resumed in the same checkout after its tile's views stopped on a missing folder,
 P14b the top alone on P14a's tile with the feeder changes, built again from its spare
 stage after its first global route overflowed. P14b's timing ECO row is its routed
 and extracted database after the ECO, with the hold at FF, and its last ECO stopped
-on the hold repair's buffer limit (RSZ-0060).
+on the hold repair's buffer limit (RSZ-0060). P14c is P14b without the merge band's
+spare groups, read at its first global route before repair.
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's

@@ -106,7 +106,7 @@ The figures that release 1.1 has reached are listed below.
 | Tile views against flat timing | within 5 ps | within 3.2 ps (SS and FF, func and shift) | run P14m, release 1.0's databases |
 | Top view against its netlist | within 5 ps | within 4.1 ps (three drivers, SS and FF, func and shift) | run P14m, release 1.0's databases |
 | Bank registers outside their spans | none | 0 of 1,288 (release 1.0: 99) | runs P14g and P14b, placement to the routed database |
-| Top, first global route | no overflow | none, 447,850 um of wire (release 1.0: 424,236 um) | run P14b |
+| Top, global route | no overflow | none; 447,850 um of wire after its repair rounds (release 1.0: 424,236 um) | run P14b |
 | Top, routed and extracted, func | met | -290.9 ps setup, -120.3 ps hold (SS) | run P14b |
 | Top, after the timing ECO | met | -188.6 ps setup (SS), -37.8 ps hold (FF) | run P14b |
 | Top sign-off | SIGNOFF PASS | not reached: the last ECO stopped (RSZ-0060) | run P14b |
