@@ -183,6 +183,107 @@ foreach inst [$block getInsts] {
     lappend moved_clock_buffers [format "%s from (%.1f, %.1f) to (%.1f, %.1f), %d loads" [$inst getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [llength $xs]]
 }
+
+# Branch nets that span two regions
+# The builder's clusters follow its own partition of the outline, which on
+# this 3:1 outline joined leaves of the merge band and of the east column on
+# one net: in run P14b net8025, driven from (174.9, 112.6) in the band, fed
+# eight leaves there and three in the east column 107 um away, two of them
+# the twins of SRAM leaves, and it came back from global routing at 67.5 fF
+# with 440 ps of slew at the east end. A net of buffers alone whose loads
+# spread over more than clock_split_span um (width plus height) is split in
+# two about its two farthest loads; the half farther from the driver gets a
+# copy of the driver, fed from the driver's input net and placed at that
+# half's centroid, so that the long wire is the copy's input with one load.
+# Both halves keep their depth in the tree. The H-tree's own nodes, with two
+# loads each, stay.
+set clock_split_span 100
+proc split_clock_net {net} {
+    global dbu clock_split_span
+    set block  [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set source [$driver getInst]
+    set cell   [get_lib_cells -quiet -of_objects [get_cells [$source getName]]]
+    if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} { return "" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load_cell [get_lib_cells -quiet -of_objects [get_cells [[$iterm getInst] getName]]]
+        if {![llength $load_cell] || ![get_property [lindex $load_cell 0] is_buffer]} { return "" }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 3} { return "" }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $clock_split_span * $dbu} { return "" }
+
+    # Two means, seeded by the two farthest loads
+    set far -1
+    foreach a $loads {
+        foreach b $loads {
+            set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+            if {$d > $far} {
+                set far $d
+                set seeds [list [lrange $a 1 2] [lrange $b 1 2]]
+            }
+        }
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set halves {{} {}}
+        foreach load $loads {
+            set best 0
+            set best_distance {}
+            foreach seed $seeds index {0 1} {
+                set d [expr {abs([lindex $load 1] - [lindex $seed 0]) + abs([lindex $load 2] - [lindex $seed 1])}]
+                if {$best_distance eq "" || $d < $best_distance} {
+                    set best $index
+                    set best_distance $d
+                }
+            }
+            lset halves $best [concat [lindex $halves $best] [list $load]]
+        }
+        set seeds {}
+        foreach half $halves {
+            if {![llength $half]} { return "" }
+            set cx [expr {round([tcl::mathop::+ {*}[lmap load $half { lindex $load 1 }]] / double([llength $half]))}]
+            set cy [expr {round([tcl::mathop::+ {*}[lmap load $half { lindex $load 2 }]] / double([llength $half]))}]
+            lappend seeds [list $cx $cy]
+        }
+    }
+
+    # The half farther from the driver moves to the copy
+    lassign [$source getLocation] dx dy
+    set distances [lmap seed $seeds { expr {abs([lindex $seed 0] - $dx) + abs([lindex $seed 1] - $dy)} }]
+    set moved [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    lassign [lindex $seeds $moved] cx cy
+    set name   [$source getName]_split
+    set copy   [odb::dbInst_create $block [$source getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach load [lindex $halves $moved] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return [format "%s: %d of %d loads to %s at (%.1f, %.1f), span %.1f um" [$net getName] \
+        [llength [lindex $halves $moved]] [llength $loads] $name \
+        [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {double($span) / $dbu}]]
+}
+set split_clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set line [split_clock_net $net]
+    if {$line ne ""} { lappend split_clock_nets $line }
+}
+
 set clock_max_wire_length 200
 repair_clock_nets -max_wire_length $clock_max_wire_length
 estimate_parasitics -placement
@@ -363,6 +464,8 @@ foreach corner $corners {
 puts $file [format "%-40s %10.1f ps" "tile offset before delay, SS" $offset]
 puts $file [format "%-40s %10d" "tree buffers moved to their loads" [llength $moved_clock_buffers]]
 foreach line $moved_clock_buffers { puts $file "  $line" }
+puts $file [format "%-40s %10d" "tree nets split in two" [llength $split_clock_nets]]
+foreach line $split_clock_nets { puts $file "  $line" }
 close $file
 
 # Two rounds, the second after legalization has moved the new buffers

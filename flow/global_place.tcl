@@ -8,20 +8,27 @@ source $platform/setRC.tcl
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $route_layers -]
 
-global_placement -density $place_density -timing_driven
+# Routability-driven where a level's settings ask for it: the placer then
+# inflates the cells of the bins that its congestion estimate finds full
+set place_args {}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+    lappend place_args -routability_driven
+}
+global_placement -density $place_density -timing_driven {*}$place_args
 
 # Bank sets and threshold relay
 # The placer reads no region without a group, and with groups it diverged
-# (GPL-0305). Instead each bank's set is moved into its span after the first
-# pass and held there, with the relay at its own point, while an incremental
-# pass places the logic around them.
+# (GPL-0305). Instead each bank's set is moved into its span after the
+# global pass, and the relay to its own point. No second pass follows: an
+# incremental one skips a design whose cells are all placed (GPL-0156), so
+# legalization in the placement stage seats the moved registers among the
+# logic, and that stage puts back any that it pushes out of its span.
 if {[info exists place_bank_tile]} {
     source flow/bank_sets.tcl
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set inset  [expr {round($place_bank_inset * $dbu)}]
     set report [open $build/reports/7_bank_sets.rpt w]
-    set held   {}
 
     set sets [bank_sets $block]
     dict for {bank entry} $sets {
@@ -31,8 +38,6 @@ if {[info exists place_bank_tile]} {
         set moved 0
         foreach inst $members {
             incr moved [hold_in_span $inst $span $inset]
-            $inst setPlacementStatus FIRM
-            lappend held $inst
         }
         puts $report [format "bank %d %4d registers  %4d moved  x %.3f to %.3f um" $bank [llength $members] $moved \
             [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}]]
@@ -91,19 +96,12 @@ if {[info exists place_bank_tile]} {
     set group [odb::dbGroup_create $block $place_relay_group]
     dict for {inst unused} $relay {
         $inst setLocation $relay_x $relay_y
-        $inst setPlacementStatus FIRM
         $group addInst $inst
-        lappend held $inst
     }
     puts $report [format "relay  %4d registers  from %d sources at %.1f %.1f um, placed at %.1f %.1f um" \
         [dict size $relay] [dict size $sources] [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}] \
         [expr {double($relay_x) / $dbu}] [expr {double($relay_y) / $dbu}]]
     close $report
-
-    global_placement -incremental -density $place_density -timing_driven
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
 }
 
 utl::redirectFileBegin $build/reports/7_global_place.rpt

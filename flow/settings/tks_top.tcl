@@ -136,6 +136,13 @@ set scan_chains           {core_clk {24 25 26 27 28 29 30} cfg_clk {31}}
 # ---------------------------------------------------------------- placement
 set place_density         0.60
 
+# The first global route of run P14b needed 29 of its 30 congestion
+# iterations, at tile 7's feeder pins in the strip and in the merge band over
+# tile 7, and read -295.7 ps of setup where its clock tree had met setup on
+# placement parasitics. Placed routability-driven, as the stock flow places,
+# the same netlist routed globally in 14 iterations at -78.7 ps (run P15b).
+set place_routability_driven 1
+
 # Each bank's set is the registers that drive its tile's feeder pins or the
 # bank's own ports, through buffers and inverters. The set is held in the
 # strip under its tile, over the tile's width and half the channel on either
