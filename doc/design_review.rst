@@ -188,12 +188,12 @@ review of the plan for release 1.1.
      - high
      - A bank's set found by name takes the shared threshold relay, whose 27 registers carry names of the form ``g_bank[0].u_feeder.relay_*``, and holds it at the west end, 200 to 250 um from the heap root, where its path (+18.8 ps at SS in run P13b) would fail.
      - Each bank's set is the registers that drive its tile's feeder pins or the bank's own ports, found by tracing the netlist. The relay is a named group of its own (``threshold_relay``), placed by its data flow, and the clock tree keeps it on the register tree.
-     - the clock tree of P14g (relay path -30.3 to +22.1 ps at SS, placement parasitics); the top of P14b has not signed off
+     - the clock tree of P14g (relay path -30.3 to +22.1 ps at SS, placement parasitics); the top of release 1.1 has not signed off (run P15c)
    * - V2
      - medium
      - A spare flip-flop on no scan chain, or without a clock, fails the sign-off command's floorplan and constraint checks.
      - The spare flip-flops are created after the power grid and before scan replacement, on core_clk and ``scan_en``, with D tied low, so that stitching and the clock tree take them like every other flip-flop.
-     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of P14b has not signed off
+     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of release 1.1 has not signed off (run P15c)
    * - V3
      - medium
      - Sign-off takes one Liberty view per corner, so separate early and late views of a level cannot both be given to it.
@@ -213,7 +213,7 @@ review of the plan for release 1.1.
      - medium
      - Synthesis shared the feeders' equal run, abort, reset and threshold valid registers across the banks, and the merge nodes' abort registers, and the feeder regions constrained nothing (finding F15).
      - Synthesis keeps every register of the feeders and merge nodes, one a bank or node. Each bank's set is held in its tile's span, plus half a channel, through global placement and put back after legalization, and ``make top-check-banks`` fails on any bank register outside its span.
-     - ``make top-check-banks`` and its failing case (P14f, P14g: 0 of 1,288 outside at placement and clock tree, where P13b had 99), and through P14b's routed database
+     - ``make top-check-banks`` and its failing case (P14f, P14g: 0 of 1,288 outside at placement and clock tree, where P13b had 99), and through P14b's routed database and P15c's timing ECO
    * - F20
      - medium
      - No arrival at the SRAM clock pins was planned, and the top's worst setup path was a level-4 SRAM read into level 3 at +0.9 ps (run P13b), whose clock leaf arrives late.
@@ -223,7 +223,7 @@ review of the plan for release 1.1.
      - medium
      - The layout had no spare cells, so a metal-only ECO had nothing to use.
      - Each level carries groups of eleven RVT spares with their own tie cells, two of them scan flip-flops on the chains (tile 8 groups, top 28).
-     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of P14b has not signed off2
+     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of release 1.1 has not signed off (run P15c)2
 
 2. Alternatives not taken
 =========================

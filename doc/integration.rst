@@ -395,7 +395,8 @@ below, each with its latest figure and the run that made it.
    ======================  ================================================  ============  ==========
    Item                    Figure                                            Run           Limit
    ======================  ================================================  ============  ==========
-   Release 1.1 sign-off    top not signed off                                P14b
+   Release 1.1 sign-off    top not signed off: routed at -64.0 ps setup,     P15c
+                           its last ECO stopped on routing violations
    Views against flat      within 3.2 ps (tile) and 4.1 ps (top) on          P14m          5 ps
                            release 1.0's databases, not yet run on the
                            rebuilt design

@@ -96,6 +96,14 @@ extracted. Empty cells were not measured.
    P14b  tks_top   last ECO, stop                                                        ``p14_closure.rst``
    P14c  tks_top   detailed placement  -6.9    -0.030                                    ``p14_closure.rst``
    P14c  tks_top   global route, 1st   -347.5  -140.9  -219.5   0                        ``p14_closure.rst``
+   P15a  tks_top   global route, 1st   -295.7  -46.97  -86.4    0                        ``p15_closure.rst``
+   P15b  tks_top   global route        -19.4   -0.116  -83.3    0                        ``p15_closure.rst``
+   P15b  tks_top   routed, extracted   -30.7           -74.1              0              ``p15_closure.rst``
+   P15c  tks_top   global route        -21.7   -0.104  -18.8    0                        ``p15_closure.rst``
+   P15c  tks_top   routed, extracted   -64.0   -0.288  -11.7              0              ``p15_closure.rst``
+   P15c  tks_top   timing ECO          -177.3  -0.908  -10.0                             ``p15_closure.rst``
+   P15c  tks_top   last ECO, stop                                         907            ``p15_closure.rst``
+   P15r  tks_top   Vt recovery         -64.0           -11.7              0              ``p15_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -120,6 +128,11 @@ stage after its first global route overflowed. P14b's timing ECO row is its rout
 and extracted database after the ECO, with the hold at FF, and its last ECO stopped
 on the hold repair's buffer limit (RSZ-0060). P14c is P14b without the merge band's
 spare groups, read at its first global route before repair.
+P15a to P15c are trials of the top on P14a's tile: P15a read at its first global route
+before repair, P15b stopped in its timing ECO, and P15c's last ECO stopped on 907
+violations of its detailed route, with no database written. P15r is ``make signoff``
+at the commit of P15c's changes in the checkout of P14a, whose top matched P15c's at
+every stage it reached and which was stopped in its timing ECO.
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's

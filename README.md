@@ -46,18 +46,22 @@ or the power grid on:
   register tree.
 
 What release 1.1 has reached, from commits `9e190c0` (run P14a, whose tile stages
-ran from `403c17c` with the same inputs) and `427a6a9` (run P14b): the tile, built by
-`make signoff` from a clean checkout (run P14a, resumed in the same checkout after
-its views' folder was added to the flow), signs off with `SIGNOFF PASS tks_tile`
+ran from `403c17c` with the same inputs) and `e9d6827` (runs P15c and P15r): the tile,
+built by `make signoff` from a clean checkout (run P14a, resumed in the same checkout
+after its views' folder was added to the flow), signs off with `SIGNOFF PASS tks_tile`
 (25 passed), and its scan flush and reset X checks pass with their failing cases.
-The top of release 1.1 does not sign off yet. Without the feeder changes (P14a) its first global route overflowed 126 times over tiles 6 and
-7. With them, on P14a's tile (P14b), it routed once the strip's and band's spare
-groups moved to the channels between the tiles, but came out of routing at
--290.9 ps of setup and -120.3 ps of hold at SS, with up to 915 ps of slew on the
-merge root's nets and 440 ps at three east-column clock leaves that the tree hung on
-a merge-band net 107 um away. The timing ECO left -188.6 ps of setup and -37.8 ps
-of hold at FF once rerouted, and the last ECO stopped on its hold repair's buffer
-limit (RSZ-0060), so the rebuilt top has no final database. The SRAM clock plan is
+The top of release 1.1 does not sign off yet. Run P14b routed it at -290.9 ps of
+setup and -120.3 ps of hold at SS, after a first global route that needed 29 of its
+30 congestion iterations and a clock branch that joined leaves of the merge band and
+the east column on one net. With the top placed routability-driven and such branch
+nets split in two by the clock tree stage (commit `e9d6827`, record
+`runs/p15_closure.rst`), its global route ends at -21.7 ps of setup and -18.8 ps of
+hold with no slew or capacitance miss, and it routes with no DRC at -64.0 ps of setup
+and -11.7 ps of hold (run P15c; `make signoff` at that commit, run P15r, came out the
+same at every stage it reached). The timing ECO's reroute then detours the merge
+root's nets into the cand registers down a channel between the tiles (-177.3 ps), and
+the last ECO's detailed route stops on 907 violations in that channel and the band
+over tile 7, so the rebuilt top has no final database. The SRAM clock plan is
 not built (below).
 
 | Target | Specification | Measured | Source |
@@ -106,10 +110,10 @@ The figures that release 1.1 has reached are listed below.
 | Tile views against flat timing | within 5 ps | within 3.2 ps (SS and FF, func and shift) | run P14m, release 1.0's databases |
 | Top view against its netlist | within 5 ps | within 4.1 ps (three drivers, SS and FF, func and shift) | run P14m, release 1.0's databases |
 | Bank registers outside their spans | none | 0 of 1,288 (release 1.0: 99) | runs P14g and P14b, placement to the routed database |
-| Top, global route | no overflow | none; 447,850 um of wire after its repair rounds (release 1.0: 424,236 um) | run P14b |
-| Top, routed and extracted, func | met | -290.9 ps setup, -120.3 ps hold (SS) | run P14b |
-| Top, after the timing ECO | met | -188.6 ps setup (SS), -37.8 ps hold (FF) | run P14b |
-| Top sign-off | SIGNOFF PASS | not reached: the last ECO stopped (RSZ-0060) | run P14b |
+| Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
+| Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
+| Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
+| Top sign-off | SIGNOFF PASS | not reached: the last ECO's detailed route stopped on 907 violations | run P15c |
 
 Open: release 1.1 is not signed off, as above. Its SRAM clock plan is not built: a
 plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
@@ -128,9 +132,13 @@ command does not set, while its port-level check of the filter's update edge run
 every run; the bank sets are held by moving them into their spans after global
 placement and back after legalization, so a later legalization (clock tree, global
 route, ECO) can push a register out, which `make top-check-banks` then fails but
-nothing repairs; the incremental placement pass after the sets are moved does
-nothing (GPL-0156), though its comment says it places the rest around them; the
-relay is found by its registers' names; the top view's clock arcs are moved for the
+nothing repairs; the relay is found by its registers' names; the clock tree stage splits the builder's
+branch nets whose loads spread over more than 100 um after the builder has run, a
+bound read from this top's outline, and the split halves are not balanced again
+beyond the later delay steps; the global route stage routes every net again after
+each repair round, so that its figures moved by up to 327 ps between rounds (runs
+P15b, P15c), and the repeaters that a round inserts follow the route of that round,
+one of which ran down a channel between the tiles into the feeder strip; the top view's clock arcs are moved for the
 budgets' driver, so a BUFx2 or a BUFx12f on the clock port leaves 2 to 4 ps of
 difference and a much weaker driver or a long wire more; the early clock-to-output
 arc carries a condition on the clock pin so that OpenSTA keeps both arcs, which
