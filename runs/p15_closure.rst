@@ -130,5 +130,25 @@ shorts), on new nets and the wires beside them in the channel between tiles 6 an
 (x 232 to 234 um, M3) and in the band over tile 7; the stage failed on them, as it
 should, and wrote no database.
 
+A trial of the same round (P15e, on P15c's database, in a scratch copy of the stage)
+then took the wires off the 323 signal nets named in those markers and routed them
+again from their guides: the router went from 2,138 violations to 954, 926 and 907,
+and held 907 again, so the markers come from the guides that the incremental global
+route gives the new and changed nets through the channel and the band, not from the
+detailed router's order. That retry is not part of the flow.
+
 ``make top-check-banks`` passed on P15c's routed database and on its timing ECO's
 (every register of the 8 banks within its span).
+
+Trial P15x: channels between the tiles
+======================================
+
+The tiles block M1 to M6 over their whole outline, so a net between the strip and
+the band can cross the tile row only in the 2 um channels (M3, M5) or over the tiles
+on M7, which the routes of P15c used for 0.1% of its capacity. P15x took nine tenths
+of the vertical capacity of M3 and M5 out of the seven channels in the global route
+(``set_global_routing_region_adjustment``), from P15c's clock-tree database, so that
+such nets would cross over the tiles. Its first global route needed all 30
+congestion iterations and read -823.4 ps of setup at SS and -46.4 ps of hold at FF
+before repair (431,313 um; P15c -167.6 ps, 425,847 um). It was stopped there and is not
+part of the flow.
