@@ -23,7 +23,7 @@ Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on 
 SRAMs' typical-only Liberty and are estimates.
 
 The checkout holds the rebuild towards release 1.1, which has not signed off yet
-(second table, record `runs/p14_closure.rst`). It changes both levels from synthesis
+(second table, records `runs/p14_closure.rst` and `runs/p15_closure.rst`). It changes both levels from synthesis
 or the power grid on:
 
 - Timing views of both levels give each check as a table over the clock-pin and
@@ -44,6 +44,9 @@ or the power grid on:
   bank's register set is held in its tile's span, `make top-check-banks` fails on
   one outside, and the threshold relay is a group of its own by the heap root, on the
   register tree.
+- The top is placed routability-driven, and its clock tree stage splits any branch
+  net of the tree builder whose loads spread over more than 100 um, giving the far
+  half a copy of the driver at its centroid.
 
 What release 1.1 has reached, from commits `9e190c0` (run P14a, whose tile stages
 ran from `403c17c` with the same inputs) and `e9d6827` (runs P15c and P15r): the tile,
