@@ -137,6 +137,16 @@ and held 907 again, so the markers come from the guides that the incremental glo
 route gives the new and changed nets through the channel and the band, not from the
 detailed router's order. That retry is not part of the flow.
 
+A second trial of the round (P15f) gave the incremental global route the channel
+adjustment of P15x below before the new nets were routed. The router went from
+2,046 violations to 901 and held 850 from its fourth iteration on, again in the
+channel between tiles 6 and 7 (M3 at x 232.2 um) and in the band from x 210 to
+260 um. The nets in the channel's markers were a new net of the round (140 markers),
+the threshold relay's ``relay_thr_valid`` (113), which runs from the relay by the
+heap root to every feeder's and merge node's threshold gate and whose gates'
+enables the round was repairing (-29.7 ps at leaf 3's, -21.2 ps at bank 0's), and
+the scan enable's branch to the strip (``net7935``, 25). It was stopped there.
+
 ``make top-check-banks`` passed on P15c's routed database and on its timing ECO's
 (every register of the 8 banks within its span).
 
@@ -152,3 +162,18 @@ such nets would cross over the tiles. Its first global route needed all 30
 congestion iterations and read -823.4 ps of setup at SS and -46.4 ps of hold at FF
 before repair (431,313 um; P15c -167.6 ps, 425,847 um). It was stopped there and is not
 part of the flow.
+
+Where the top stands
+====================
+
+With P15c's two changes the top routes with no DRC at -64.0 ps of setup and -11.7 ps
+of hold, within 27 ps of release 1.0's routed figures, but it has no final database:
+the timing ECO, which routes every signal net again, and the last ECO, which routes
+the nets that it changes, both send nets between the merge band and the east column,
+or between the threshold relay and the strip, through the channel between tiles 6
+and 7 and the band over tile 7. The tiles block M1 to M6, so those nets have the
+channels (M3, M5) and M7 over the tiles to cross the tile row and the band alone to
+reach the east column. What the next build needs is that junction's traffic kept
+down (the merge root's compare logic and the cand registers on one side of it, the
+relay's enables not routed through a channel) rather than a retry in the router;
+the SRAM clock plan and the sign-off of release 1.1 wait on it.

@@ -104,6 +104,7 @@ extracted. Empty cells were not measured.
    P15c  tks_top   timing ECO          -177.3  -0.908  -10.0                             ``p15_closure.rst``
    P15c  tks_top   last ECO, stop                                         907            ``p15_closure.rst``
    P15e  tks_top   last ECO, stop                                         907            ``p15_closure.rst``
+   P15f  tks_top   last ECO, stop                                         850            ``p15_closure.rst``
    P15x  tks_top   global route, 1st   -823.4  -48.85  -46.4                             ``p15_closure.rst``
    P15r  tks_top   Vt recovery         -64.0           -11.7              0              ``p15_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
@@ -132,7 +133,8 @@ on the hold repair's buffer limit (RSZ-0060). P14c is P14b without the merge ban
 spare groups, read at its first global route before repair.
 P15a to P15c are trials of the top on P14a's tile: P15a read at its first global route
 before repair, P15b stopped in its timing ECO, and P15c's last ECO stopped on 907
-violations of its detailed route, with no database written. P15e repeated P15c's last ECO round with a retry of the nets in violation, and P15x
+violations of its detailed route, with no database written. P15e repeated P15c's last ECO round with a retry of the nets in violation, P15f with
+the channels' capacity cut in its incremental global route, and P15x
 took most of the channels' vertical capacity out of the global route (read at its
 first route before repair). P15r is ``make signoff``
 at the commit of P15c's changes in the checkout of P14a, whose top matched P15c's at
