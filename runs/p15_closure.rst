@@ -85,15 +85,17 @@ the split in the tree stage). P15a's option was left out. The incremental placem
 pass after the bank sets are moved, which the record of P14f describes as placing
 the logic around them, was skipped by the placer in every run (GPL-0156: every cell
 already placed), so it was taken out together with the fixed status that it was to
-honour; the tile's placement, which has no bank sets, came out the same file, byte
-for byte, through global route.
+honour. The tile, which has no bank sets and no routability setting, came out the
+same databases, byte for byte: from global placement through global route in a
+scratch build with P15b's script, and through placement in P15r with the final one.
 
 Build P15r and the ECO stages
 =============================
 
 ``make signoff`` ran from commit ``e9d6827`` in the checkout of P14a (its tile's
-stages kept: the changed global placement script reran the tile's placement and
-global route, whose databases came out the same files, byte for byte), with an empty
+stages kept: the changed global placement script reran the tile's global placement
+and placement, whose databases came out the same files, byte for byte, so that every
+later stage of the tile stood), with an empty
 ``HOME``. Its top came out the same as P15c's at every stage that it reached: the
 same global route report, line for line, and the same routed extraction (the SPEF
 differs in its date line only). It was stopped in its timing ECO once P15c had shown
