@@ -81,7 +81,9 @@ again: its rounds went from -78.7 to -173.8 to -19.4 ps in P15b and from -167.6 
 once routed, not round by round.
 
 P15c's two changes went into the flow (routability-driven placement at the top, and
-the split in the tree stage). P15a's option was left out. The incremental placement
+the split in the tree stage) at commit ``e9d6827``. P15a's option was left out. P15c
+itself still ran with that option and with the skipped placement pass below; P15r,
+at ``e9d6827`` without either, came out the same as P15c at every stage it reached. The incremental placement
 pass after the bank sets are moved, which the record of P14f describes as placing
 the logic around them, was skipped by the placer in every run (GPL-0156: every cell
 already placed), so it was taken out together with the fixed status that it was to
