@@ -79,15 +79,18 @@ module tks_query_ctrl
   // Commands
   // ---------------------------------------------------------------------------
 
-  // The copies follow the toggles in every cycle, and a change counts only outside
-  // either reset and the cycle after, so a reset of one domain creates no command.
+  // The copies follow the toggles in every cycle. A change counts outside the core
+  // reset and the cycle after either reset. The register file still takes a write
+  // at the cfg edge where its reset rises, so a change in the first cycle of the
+  // cfg reset is a command, and the toggles' clear one cfg edge later falls in the
+  // quiet cycles.
   always_ff @(posedge clk) begin
     start_copy <= start_toggle;
     abort_copy <= abort_toggle;
     quiet      <= reset || cfg_reset;
   end
 
-  assign acting      = !reset && !cfg_reset && !quiet;
+  assign acting      = !reset && !quiet;
   assign start_event = acting ? (start_toggle ^ start_copy) : '0;
   assign abort_event = acting ? (abort_toggle ^ abort_copy) : '0;
 
