@@ -12,7 +12,6 @@ module tks_heap_issue
   input  logic                              scan_en,
 
   input  logic                              cand_valid,
-  output logic                              cand_ready,
   input  logic [SCORE_W-1:0]                cand_score,
   input  logic [ID_W-1:0]                   cand_id,
   input  logic [QID_W-1:0]                  cand_qid,
@@ -25,6 +24,9 @@ module tks_heap_issue
   input  logic                              pop_last,
   input  logic [NUM_QUERIES-1:0]            busy,
   input  logic [NUM_QUERIES-1:0][K_W-1:0]   query_k,
+
+  output logic [NUM_QUERIES-1:0]            query_hold,
+  output logic [NUM_QUERIES-1:0]            query_want,
 
   output logic                              end_taken,
   output logic [QID_W-1:0]                  end_qid,
@@ -43,7 +45,8 @@ module tks_heap_issue
   output logic [K_W-1:0]                    operation_k
 );
 
-  localparam int COUNT_W = $clog2(QUEUE_DEPTH) + 1;
+  localparam int COUNT_W    = $clog2(QUEUE_DEPTH) + 1;
+  localparam int WANT_BELOW = 3;
 
   logic [NUM_QUERIES-1:0]              push;
   logic [NUM_QUERIES-1:0]              pop;
@@ -51,7 +54,7 @@ module tks_heap_issue
   logic [NUM_QUERIES-1:0][KEY_W-1:0]   head_key;
   logic [NUM_QUERIES-1:0]              head_end;
   logic [NUM_QUERIES-1:0][COUNT_W-1:0] count;
-  logic [NUM_QUERIES-1:0]              room;
+  logic [NUM_QUERIES-1:0][COUNT_W-1:0] count_next;
 
   logic [NUM_QUERIES-1:0]              insert_wanted;
   logic [NUM_QUERIES-1:0]              drop;
@@ -71,7 +74,7 @@ module tks_heap_issue
   // ---------------------------------------------------------------------------
 
   for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_queue
-    assign push[q] = cand_valid && cand_ready && (cand_qid == q);
+    assign push[q] = cand_valid && (cand_qid == q);
 
     tks_heap_queue #(
       .DEPTH (QUEUE_DEPTH)
@@ -89,17 +92,22 @@ module tks_heap_issue
       .count      (count[q])
     );
 
-    // Room with and without this cycle's pop, chosen by the late pop
-    assign room[q] = pop[q] ? ((count[q] + COUNT_W'(push[q])) <= COUNT_W'(QUEUE_DEPTH))
-                            : ((count[q] + COUNT_W'(push[q])) < COUNT_W'(QUEUE_DEPTH));
+    assign count_next[q] = count[q] + COUNT_W'(push[q]) - COUNT_W'(pop[q]);
   end
 
-  // One ready for all queues, registered, so that it never depends on cand_valid
+  // Queue state for the merge tree. A held query's candidates wait in the tree
+  // and a wanted one's go first. A hold set at the edge where a queue reaches
+  // QUEUE_DEPTH - 1 still lets in the candidate in the root's output register
+  // and the one that the root picks in that cycle, which fills the queue exactly.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      cand_ready <= 1'b0;
-    end else begin
-      cand_ready <= &room;
+    for (int q = 0; q < NUM_QUERIES; q++) begin
+      if (reset) begin
+        query_hold[q] <= 1'b0;
+        query_want[q] <= 1'b0;
+      end else begin
+        query_want[q] <= count_next[q] < COUNT_W'(WANT_BELOW);
+        query_hold[q] <= count_next[q] >= COUNT_W'(QUEUE_DEPTH - 1);
+      end
     end
   end
 

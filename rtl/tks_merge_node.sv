@@ -14,6 +14,8 @@ module tks_merge_node
   input  logic [QID_W-1:0]            thr_qid,
   input  logic [SCORE_W-1:0]          thr_score,
   input  logic [NUM_QUERIES-1:0]      query_abort,
+  input  logic [NUM_QUERIES-1:0]      query_hold,
+  input  logic [NUM_QUERIES-1:0]      query_want,
 
   // input streams
   input  logic [1:0]                  in_valid,
@@ -48,6 +50,14 @@ module tks_merge_node
   logic   [1:0]                        tail_valid;
   logic   [1:0]                        push;
   logic   [1:0]                        pop;
+  logic   [1:0]                        pop_tail;
+  entry_t [1:0]                        tail;
+  entry_t [1:0]                        front;
+  logic   [1:0]                        tail_above_threshold;
+  logic   [1:0]                        tail_live;
+  logic   [1:0]                        use_tail;
+  logic   [1:0]                        front_ready;
+  logic   [1:0]                        front_want;
   logic   [1:0]                        head_load;
   logic   [1:0]                        tail_load;
   logic   [1:0]                        tail_valid_next;
@@ -58,6 +68,8 @@ module tks_merge_node
   logic   [1:0]                        head_marker;
   logic   [1:0]                        head_fail;
   logic   [1:0]                        head_live;
+  logic   [1:0]                        head_ready;
+  logic   [1:0][1:0]                   better;
   logic                                first_better;
   logic   [1:0]                        pick;
   logic   [1:0]                        send;
@@ -65,6 +77,7 @@ module tks_merge_node
   logic   [1:0][NUM_QUERIES-1:0]       end_flag;
   logic   [1:0][NUM_QUERIES-1:0]       end_set;
   logic   [NUM_QUERIES-1:0]            end_both;
+  logic   [NUM_QUERIES-1:0]            end_ready;
   logic   [NUM_QUERIES-1:0]            end_clear;
   logic   [QID_W-1:0]                  marker_qid;
   logic                                marker_send;
@@ -124,7 +137,7 @@ module tks_merge_node
 
     assign head_load[side]       = (push[side] && (!head_valid[side] || pop[side])) || (pop[side] && tail_valid[side]);
     assign tail_load[side]       = push[side] && head_valid[side] && !pop[side];
-    assign tail_valid_next[side] = (tail_valid[side] && !pop[side]) || tail_load[side];
+    assign tail_valid_next[side] = (tail_valid[side] && !pop[side] && !pop_tail[side]) || tail_load[side];
 
     tks_clock_gate u_head_gate (
       .clk       (clk),
@@ -149,6 +162,7 @@ module tks_merge_node
     end
 
     assign head[side] = head_entry;
+    assign tail[side] = tail_entry;
 
     // Register the threshold compare to keep it out of the pop loop. A drop
     // then acts on a threshold one cycle old, which is safe because a query's
@@ -158,6 +172,8 @@ module tks_merge_node
 
     always_ff @(posedge clk) begin
       head_above_threshold[side] <= head_load[side] ? refill_above[side] : head_above[side];
+      tail_above_threshold[side] <= tail_load[side] ? (incoming[side].score > threshold[incoming[side].qid])
+                                                    : (tail_entry.score > threshold[tail_entry.qid]);
     end
 
     always_ff @(posedge clk) begin
@@ -177,26 +193,49 @@ module tks_merge_node
   // Compare and pop
   // ===========================================================================
 
-  // Head checks
+  // Head and tail checks. A live head of a held query waits, and a live tail
+  // of a query that is not held goes past it, so that a query whose queue at
+  // the heap is full does not stop the others.
   for (genvar side = 0; side < 2; side++) begin : g_check
     assign head_marker[side] = head_valid[side] && head[side].marker;
     assign head_fail[side]   = head_valid[side] && !head[side].marker && (head_above_threshold[side] || aborted[head[side].qid]);
     assign head_live[side]   = head_valid[side] && !head[side].marker && !head_fail[side];
+    assign head_ready[side]  = head_live[side] && !query_hold[head[side].qid];
+    assign tail_live[side]   = tail_valid[side] && !tail[side].marker && !tail_above_threshold[side] && !aborted[tail[side].qid];
+    assign use_tail[side]    = head_live[side] && query_hold[head[side].qid] && tail_live[side] && !query_hold[tail[side].qid];
+    assign front[side]       = use_tail[side] ? tail[side] : head[side];
+    assign front_ready[side] = head_ready[side] || use_tail[side];
+    assign front_want[side]  = front_ready[side] && query_want[front[side].qid];
   end
 
-  assign first_better = {head[0].score, head[0].id} < {head[1].score, head[1].id};
+  // The four compares run beside the choice of head or tail. A wanted query
+  // goes first, and the better key between two of the same kind.
+  for (genvar first = 0; first < 2; first++) begin : g_first
+    for (genvar second = 0; second < 2; second++) begin : g_second
+      entry_t first_entry;
+      entry_t second_entry;
 
-  assign pick[0] = head_live[0] && (!head_live[1] || first_better);
-  assign pick[1] = head_live[1] && (!head_live[0] || !first_better);
+      assign first_entry           = first  ? tail[0] : head[0];
+      assign second_entry          = second ? tail[1] : head[1];
+      assign better[first][second] = {first_entry.score, first_entry.id} < {second_entry.score, second_entry.id};
+    end
+  end
+
+  assign first_better = better[use_tail[0]][use_tail[1]];
+
+  assign pick[0] = front_ready[0]
+                && (!front_ready[1] || (front_want[0] && !front_want[1]) || ((front_want[0] == front_want[1]) && first_better));
+  assign pick[1] = front_ready[1] && !pick[0];
 
   // End markers
   assign end_both    = end_flag[0] & end_flag[1];
-  assign marker_send = (end_both != '0) && out_space;
+  assign end_ready   = end_both & ~query_hold;
+  assign marker_send = (end_ready != '0) && out_space;
 
   always_comb begin
     marker_qid = '0;
     for (int q = NUM_QUERIES - 1; q >= 0; q--) begin
-      if (end_both[q]) begin
+      if (end_ready[q]) begin
         marker_qid = QID_W'(q);
       end
     end
@@ -204,8 +243,9 @@ module tks_merge_node
 
   // Pops
   assign out_space = !out_valid || out_ready;
-  assign send      = pick & {2{out_space && (end_both == '0)}};
-  assign pop       = head_marker | head_fail | send;
+  assign send      = pick & {2{out_space && (end_ready == '0)}};
+  assign pop       = head_marker | head_fail | (send & ~use_tail);
+  assign pop_tail  = send & use_tail;
 
   // ===========================================================================
   // End flags
@@ -233,12 +273,12 @@ module tks_merge_node
   assign out_load = marker_send || (send != '0);
 
   always_comb begin
-    if (end_both != '0) begin
+    if (end_ready != '0) begin
       out_next = '{score: '0, id: '0, qid: marker_qid, marker: 1'b1};
     end else if (pick[0]) begin
-      out_next = head[0];
+      out_next = front[0];
     end else begin
-      out_next = head[1];
+      out_next = front[1];
     end
   end
 

@@ -14,6 +14,8 @@ module tks_merge_tree
   input  logic [QID_W-1:0]                    thr_qid,
   input  logic [SCORE_W-1:0]                  thr_score,
   input  logic [NUM_QUERIES-1:0]              query_abort,
+  input  logic [NUM_QUERIES-1:0]              query_hold,
+  input  logic [NUM_QUERIES-1:0]              query_want,
 
   // tile streams
   input  logic [NUM_BANKS-1:0]                tile_valid,
@@ -25,7 +27,6 @@ module tks_merge_tree
 
   // merged stream
   output logic                                out_valid,
-  input  logic                                out_ready,
   output logic [SCORE_W-1:0]                  out_score,
   output logic [ID_W-1:0]                     out_id,
   output logic [QID_W-1:0]                    out_qid,
@@ -56,6 +57,8 @@ module tks_merge_tree
       .thr_qid     (thr_qid),
       .thr_score   (thr_score),
       .query_abort (query_abort),
+      .query_hold  (query_hold),
+    .query_want  (query_want),
       .in_valid    (tile_valid[2*i +: 2]),
       .in_ready    (tile_ready[2*i +: 2]),
       .in_score    (tile_score[2*i +: 2]),
@@ -81,6 +84,8 @@ module tks_merge_tree
       .thr_qid     (thr_qid),
       .thr_score   (thr_score),
       .query_abort (query_abort),
+      .query_hold  (query_hold),
+    .query_want  (query_want),
       .in_valid    (leaf_valid[2*i +: 2]),
       .in_ready    (leaf_ready[2*i +: 2]),
       .in_score    (leaf_score[2*i +: 2]),
@@ -105,6 +110,8 @@ module tks_merge_tree
     .thr_qid     (thr_qid),
     .thr_score   (thr_score),
     .query_abort (query_abort),
+    .query_hold  (query_hold),
+    .query_want  (query_want),
     .in_valid    (middle_valid),
     .in_ready    (middle_ready),
     .in_score    (middle_score),
@@ -112,7 +119,7 @@ module tks_merge_tree
     .in_qid      (middle_qid),
     .in_end      (middle_end),
     .out_valid   (out_valid),
-    .out_ready   (out_ready),
+    .out_ready   (1'b1),
     .out_score   (out_score),
     .out_id      (out_id),
     .out_qid     (out_qid),

@@ -10,11 +10,12 @@ module tks_select
   input  logic        scan_en,
 
   input  logic        cand_valid,
-  output logic        cand_ready,
   input  logic [15:0] cand_score,
   input  logic [23:0] cand_id,
   input  logic [1:0]  cand_qid,
   input  logic        cand_end,
+  output logic [3:0]  query_hold,
+  output logic [3:0]  query_want,
 
   input  logic [3:0]  start_toggle,
   input  logic [3:0]  abort_toggle,
@@ -39,7 +40,7 @@ module tks_select
   output logic        insert_event
 );
 
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = 8;
   localparam int RESULT_DEPTH = 4;
 
   logic [NUM_QUERIES-1:0]  running;
@@ -77,7 +78,6 @@ module tks_select
     .reset        (reset),
     .scan_en      (scan_en),
     .cand_valid   (cand_valid),
-    .cand_ready   (cand_ready),
     .cand_score   (cand_score),
     .cand_id      (cand_id),
     .cand_qid     (cand_qid),
@@ -89,6 +89,8 @@ module tks_select
     .pop_last     (pop_last),
     .busy         (busy),
     .query_k      (query_k),
+    .query_hold   (query_hold),
+    .query_want   (query_want),
     .end_taken    (end_taken),
     .end_qid      (end_qid),
     .pop_issued   (pop_issued),

@@ -154,7 +154,8 @@ module tks_top
   logic [NUM_QUERIES-1:0]                relay_query_abort;
 
   logic                                  cand_valid;
-  logic                                  cand_ready;
+  logic [NUM_QUERIES-1:0]                query_hold;
+  logic [NUM_QUERIES-1:0]                query_want;
   logic [SCORE_W-1:0]                    cand_score;
   logic [ID_W-1:0]                       cand_id;
   logic [QID_W-1:0]                      cand_qid;
@@ -393,6 +394,8 @@ module tks_top
     .thr_qid     (relay_thr_qid),
     .thr_score   (relay_thr_score),
     .query_abort (relay_query_abort),
+    .query_hold  (query_hold),
+    .query_want  (query_want),
     .tile_valid  (tile_valid),
     .tile_ready  (tile_ready),
     .tile_score  (tile_score),
@@ -400,7 +403,6 @@ module tks_top
     .tile_qid    (tile_qid),
     .tile_end    (tile_end),
     .out_valid   (cand_valid),
-    .out_ready   (cand_ready),
     .out_score   (cand_score),
     .out_id      (cand_id),
     .out_qid     (cand_qid),
@@ -416,11 +418,12 @@ module tks_top
     .reset        (east_reset),
     .scan_en      (scan_en),
     .cand_valid   (cand_valid),
-    .cand_ready   (cand_ready),
     .cand_score   (cand_score),
     .cand_id      (cand_id),
     .cand_qid     (cand_qid),
     .cand_end     (cand_end),
+    .query_hold   (query_hold),
+    .query_want   (query_want),
     .start_toggle (start_toggle),
     .abort_toggle (abort_toggle),
     .query_k      (query_k),
