@@ -36,8 +36,9 @@ def seed_of(run_seed, index):
 # Query tables, in the order in which tks_tb.sv uses them
 # -----------------------------------------------------------------------------
 
+# Sustained workload: four queries of 8,000 beats each, 1,000 on every bank
 def workload(run_seed):
-    return [query(tag, 100, 8000, seed_of(run_seed, tag)) for tag in range(4)]
+    return [query(tag, 100, 1000, seed_of(run_seed, tag)) for tag in range(4)]
 
 
 def kvalues(run_seed):

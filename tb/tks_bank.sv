@@ -30,6 +30,7 @@ module tks_bank #(
   input  logic [3:0][7:0]   band_lanes,
   input  logic              send_enable,
   input  logic [7:0]        gap_percent,
+  input  logic              mix_random,
   input  logic              bank_filter,
   input  logic [7:0]        nocredit_request,
   input  logic [1:0]        nocredit_tag,
@@ -94,6 +95,7 @@ module tks_bank #(
   logic [7:0]       nocredit_seen;
   logic [7:0]       direct_seen;
   logic [31:0]      gap_state;
+  logic [31:0]      mix_state;
   int               next_tag;
 
   initial begin
@@ -106,6 +108,7 @@ module tks_bank #(
     beats_sent = 0;
     error_count = 0;
     gap_state = 32'h2545F491 ^ (BANK * 32'h01000193);
+    mix_state = 32'h5BD1E995 ^ (BANK * 32'h9E3779B9);
     next_tag = 0;
     for (int t = 0; t < 4; t++) begin
       rows_sent[t] = '0;
@@ -175,6 +178,7 @@ module tks_bank #(
     logic [127:0] beat;
     logic        beat_last;
     int          tag;
+    int          pick;
 
     send = 1'b0;
     tag = 0;
@@ -236,13 +240,28 @@ module tks_bank #(
         gap_state = xorshift32(gap_state);
         gap = (gap_state % 100) < gap_percent;
         if (send_enable && credits > 0 && busy != 0 && !gap) begin
-          for (int i = 0; i < 4; i++) begin
-            if (!send && busy[(next_tag + i) % 4]) begin
-              tag = (next_tag + i) % 4;
-              send = 1'b1;
+          // tag in turn, or drawn evenly from the busy tags
+          if (mix_random) begin
+            mix_state = xorshift32(mix_state);
+            pick = int'(mix_state % 32'($countones(busy)));
+            for (int t = 0; t < 4; t++) begin
+              if (busy[t]) begin
+                if (pick == 0) begin
+                  tag = t;
+                  send = 1'b1;
+                end
+                pick--;
+              end
             end
+          end else begin
+            for (int i = 0; i < 4; i++) begin
+              if (!send && busy[(next_tag + i) % 4]) begin
+                tag = (next_tag + i) % 4;
+                send = 1'b1;
+              end
+            end
+            next_tag = (tag + 1) % 4;
           end
-          next_tag = (tag + 1) % 4;
           build_beat(tag, beat, beat_last);
           rows_sent[tag] = row[tag];
           if (beat_last) begin
