@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tks_model as model
 from tks_model import (KIND_IDLE, KIND_NORMAL, KIND_SILENT, NO_BAND, PATTERN_ALTERNATE,
-                       PATTERN_BAND, PATTERN_DESCEND, PATTERN_LAST_DEAD, PATTERN_MAX)
+                       PATTERN_BAND, PATTERN_DESCEND, PATTERN_FALLING, PATTERN_LAST_DEAD,
+                       PATTERN_MAX)
 
 COMMAND = "python3 model/gen_cases.py"
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -60,9 +61,24 @@ def kvalues(run_seed):
     return queries
 
 
+# Single: one query alone, then heap fills of two and of four queries, then a
+# query whose every candidate wins on bank 0 beside one of poorer scores on
+# bank 7. Those two send on no other bank, and the testbench ends them there.
+OVERTAKE_BAND = (0xF800, 0, 0)
+
+
 def single(run_seed):
-    return [query(2, 127, [400] + [1] * 7, seed_of(run_seed, 0), pattern=PATTERN_DESCEND),
-            query(1, 5, 30, seed_of(run_seed, 1))]
+    rng = random.Random(run_seed)
+    s = lambda index: seed_of(run_seed, index)
+    spread = lambda: [rng.randint(150, 250) for _ in range(model.NUM_BANKS)]
+    queries = [query(2, 127, [400] + [1] * 7, s(0), pattern=PATTERN_DESCEND),
+               query(1, 5, 30, s(1))]
+    queries += [query(tag, 127, spread(), s(2 + tag)) for tag in range(2)]
+    queries += [query(tag, 100, spread(), s(4 + tag)) for tag in range(4)]
+    queries += [query(0, 127, [300] + [0] * 7, s(8), pattern=PATTERN_FALLING),
+                query(1, 127, [0] * 7 + [40], s(9), mask=0x07FF, pattern=PATTERN_BAND,
+                      band=OVERTAKE_BAND)]
+    return queries
 
 
 def lastfilter(run_seed):

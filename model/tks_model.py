@@ -22,6 +22,7 @@ PATTERN_ALTERNATE = 0x02
 PATTERN_DESCEND = 0x04
 PATTERN_MAX = 0x08
 PATTERN_BAND = 0x10
+PATTERN_FALLING = 0x20
 
 # Band pattern: base of the band, gap of the poor scores, lanes that carry them
 NO_BAND = (0, 0, 0)
@@ -65,6 +66,8 @@ def beat_scores(state, row, rows, mask, pattern, band=NO_BAND):
         value = scores[lane] & mask
         if pattern & PATTERN_DESCEND:
             value = 0xF000 - 16 * row + (scores[lane] & 0xF)
+        if pattern & PATTERN_FALLING:
+            value = 0xF000 - 8 * row - lane
         if pattern & PATTERN_BAND:
             base, gap, lanes = band
             value = base + (scores[lane] & mask)
@@ -199,6 +202,15 @@ def self_test():
         state, scores = beat_scores(state, row, 100, 0xFFFF, PATTERN_DESCEND)
         assert max(scores) < previous
         previous = min(scores)
+
+    # falling: every score below all that the bank sent before it
+    state = stream_state(5, 0)
+    previous = 0x10000
+    for row in range(300):
+        state, scores = beat_scores(state, row, 300, 0xFFFF, PATTERN_FALLING)
+        for value in scores:
+            assert value < previous
+            previous = value
 
     # band: poor scores on the odd lanes only, all within one band
     state = stream_state(9, 0)

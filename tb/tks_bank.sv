@@ -52,6 +52,7 @@ module tks_bank #(
   localparam logic [7:0] PATTERN_DESCEND   = 8'h04;
   localparam logic [7:0] PATTERN_MAX       = 8'h08;
   localparam logic [7:0] PATTERN_BAND      = 8'h10;
+  localparam logic [7:0] PATTERN_FALLING   = 8'h20;
 
   // ---------------------------------------------------------------------------
   // Generator, identical to the reference model
@@ -142,6 +143,9 @@ module tks_bank #(
       value = lane_score[lane] & score_mask[t];
       if ((score_form[t] & PATTERN_DESCEND) != 0) begin
         value = 16'hF000 - 16'(row[t] * 16) + {12'h0, lane_score[lane][3:0]};
+      end
+      if ((score_form[t] & PATTERN_FALLING) != 0) begin
+        value = 16'hF000 - 16'(row[t] * 8) - 16'(lane);
       end
       if ((score_form[t] & PATTERN_BAND) != 0) begin
         value = tag_base[t] + (lane_score[lane] & score_mask[t]);

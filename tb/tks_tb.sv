@@ -472,6 +472,10 @@ module tks_tb;
   // ---------------------------------------------------------------------------
 
   logic            measure;
+  logic            logging;
+  int              log_cycle [$];
+  logic [1:0]      log_tag [$];
+  int              first_beat [4];
   int              updates_seen;
   int              updates_since_reset;
   int              starved_cycles;
@@ -486,6 +490,7 @@ module tks_tb;
     start_wait = '0;
     abort_sent = '0;
     measure = 1'b0;
+    logging = 1'b0;
     updates_seen = 0;
     starved_cycles = 0;
     last_count_seen = '0;
@@ -567,6 +572,10 @@ module tks_tb;
           report($sformatf("threshold updates of tag %0d in consecutive cycles", tag));
         end
         update_cycle[tag] = cycle;
+        if (logging) begin
+          log_cycle.push_back(cycle);
+          log_tag.push_back(tag);
+        end
 
         // A start's 0xFFFF follows the end of the tag's last query. While a
         // query fills its heap, 0xFFFF is also its own value, so it is taken
@@ -594,6 +603,15 @@ module tks_tb;
     for (int b = 0; b < 8; b++) begin
       if (bank_busy[b] != 0 && bank_credits[b] == 0) begin
         starved_cycles++;
+      end
+    end
+
+    // first beat of each tag while updates are logged
+    if (logging) begin
+      for (int b = 0; b < 8; b++) begin
+        if (bank_valid[b] && first_beat[bank_qid[b]] == NEVER) begin
+          first_beat[bank_qid[b]] = cycle;
+        end
       end
     end
 
@@ -1412,7 +1430,172 @@ module tks_tb;
     wait_streams();
     wait_results();
     run_group(1, 1);
+
+    measure_fill(2, 2);
+    measure_fill(4, 4);
+    measure_overtake(8, 9);
     finish_run(cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Heap rate with several queries
+  // ---------------------------------------------------------------------------
+
+  // Threshold updates are logged from the cycle after the start updates
+  task automatic start_log();
+    log_cycle.delete();
+    log_tag.delete();
+    for (int t = 0; t < 4; t++) begin
+      first_beat[t] = NEVER;
+    end
+    logging = 1'b1;
+  endtask
+
+  task automatic start_together(int first, int total);
+    for (int q = first; q < first + total; q++) begin
+      reg_write(q_k(query_tag(q)), 32'(field(q, FIELD_K)));
+    end
+    for (int q = first; q < first + total; q++) begin
+      issue_start(q);
+    end
+    for (int q = first; q < first + total; q++) begin
+      wait_running(query_tag(q));
+    end
+    start_log();
+  endtask
+
+  // While a heap fills, its root is empty, so every candidate that reaches it is
+  // an insertion and sends one update. The first fills of all the queries
+  // together must come at 0.95 insertions per cycle or more.
+  task automatic measure_fill(int first, int total);
+    int  fill;
+    int  span;
+    int  alone;
+    real rate;
+    fill = 0;
+    for (int q = first; q < first + total; q++) begin
+      fill += field(q, FIELD_K);
+    end
+    start_together(first, total);
+    mix_random = 1'b1;
+    for (int q = first; q < first + total; q++) begin
+      launch(q);
+    end
+    wait_streams();
+    wait_results();
+    logging = 1'b0;
+    mix_random = 1'b0;
+
+    if (log_cycle.size() < fill) begin
+      report($sformatf("%0d threshold updates while %0d queries filled %0d nodes",
+                       log_cycle.size(), total, fill));
+    end else begin
+      span = log_cycle[fill - 1] - log_cycle[0] + 1;
+      rate = real'(fill) / span;
+
+      // empty slots between two updates of one tag, where one query alone was served
+      alone = 0;
+      for (int i = 1; i < fill; i++) begin
+        if (log_tag[i] == log_tag[i - 1]) begin
+          alone += log_cycle[i] - log_cycle[i - 1] - 1;
+        end
+      end
+      $display("heap fill of %0d queries: %0d insertions in %0d cycles, %0.3f per cycle", total,
+               fill, span, rate);
+      $display("heap fill of %0d queries: %0d empty slots, %0d of them between updates of one tag",
+               total, span - fill, alone);
+      if (rate < 0.95) begin
+        report($sformatf("%0d queries filled their heaps at %0.3f insertions per cycle, below 0.95",
+                         total, rate));
+      end
+    end
+  endtask
+
+  // Each candidate of the leader on bank 0 beats all before it, so every one is
+  // inserted, and the follower on bank 7, in the other half of the merge tree,
+  // has poorer scores. The follower's first insertion must not wait for the
+  // leader. A lone candidate reaches bankN_thr 22 cycles after the feeder takes
+  // it: feeder 1, tile 10 (T0, T1, S1 to S6, buffer, output), merge tree 6
+  // (three levels of input buffer and output register), heap queue 1, issue 1,
+  // root write 1 and 2 to the bank port. To this the bound adds 8 cycles, a full
+  // heap queue of four of the leader's candidates ahead in the merged stream,
+  // served every second cycle.
+  localparam int OVERTAKE_BOUND = 22 + 8;
+
+  task automatic measure_overtake(int leader, int follower);
+    int  leader_tag;
+    int  follower_tag;
+    int  follower_first;
+    int  follower_fill;
+    int  follower_count;
+    int  leader_last;
+    int  window_end;
+    int  window_count;
+    real rate;
+    leader_tag = query_tag(leader);
+    follower_tag = query_tag(follower);
+    start_together(leader, 2);
+    launch(leader);
+    launch(follower);
+    wait_streams();
+
+    // last beats on the banks that sent no beat of the query
+    wait_credits();
+    for (int b = 1; b < 8; b++) begin
+      send_direct(b, '1, leader_tag, 1'b1);
+    end
+    step(1);
+    for (int b = 0; b < 7; b++) begin
+      send_direct(b, '1, follower_tag, 1'b1);
+    end
+    wait_results();
+    logging = 1'b0;
+
+    follower_first = NEVER;
+    follower_fill = NEVER;
+    follower_count = 0;
+    leader_last = NEVER;
+    foreach (log_cycle[i]) begin
+      if (int'(log_tag[i]) == follower_tag) begin
+        follower_count++;
+        if (follower_count == 1) begin
+          follower_first = log_cycle[i];
+        end
+        if (follower_count == field(follower, FIELD_K)) begin
+          follower_fill = log_cycle[i];
+        end
+      end
+      if (int'(log_tag[i]) == leader_tag) begin
+        leader_last = log_cycle[i];
+      end
+    end
+    if (follower_fill == NEVER || leader_last == NEVER || first_beat[follower_tag] == NEVER) begin
+      report("overtake case: a query made fewer insertions than its k");
+      return;
+    end
+
+    $display("overtake: first insertion of tag %0d %0d cycles after its first beat (bound %0d)",
+             follower_tag, follower_first - first_beat[follower_tag], OVERTAKE_BOUND);
+    if (follower_first - first_beat[follower_tag] > OVERTAKE_BOUND) begin
+      report($sformatf("first insertion of tag %0d came %0d cycles after its first beat",
+                       follower_tag, follower_first - first_beat[follower_tag]));
+    end
+
+    // rate from the first insertion until the follower's heap is full, or the
+    // leader has no candidate left
+    window_end = (follower_fill < leader_last) ? follower_fill : leader_last;
+    window_count = 0;
+    foreach (log_cycle[i]) begin
+      if (log_cycle[i] <= window_end) begin
+        window_count++;
+      end
+    end
+    rate = real'(window_count) / (window_end - log_cycle[0] + 1);
+    $display("overtake: %0d insertions in %0d cycles with both queries at work, %0.3f per cycle",
+             window_count, window_end - log_cycle[0] + 1, rate);
+    if (rate < 0.95) begin
+      report($sformatf("two queries inserted at %0.3f per cycle, below 0.95", rate));
+    end
   endtask
 
   task automatic run_lastfilter();
