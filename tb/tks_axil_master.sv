@@ -208,6 +208,55 @@ module tks_axil_master (
     access(1'b0, '0, '0, '0, 1'b1, address, write_resp, resp, data, write_edge, read_edge);
   endtask
 
+  // A write offered with bready high and held until it is taken, also while
+  // cfg_rst_n is low. The response is awaited until the register file has been
+  // out of reset for twelve edges, since a reset may end the write unanswered.
+  task automatic write_across_reset(input logic [11:0] address, input logic [31:0] data,
+                                    output int resp);
+    logic taken;
+    logic reset_seen;
+    int   edges_after;
+    int   edges;
+
+    resp = RESP_DROPPED;
+    taken = 1'b0;
+    reset_seen = 1'b0;
+    edges_after = 0;
+    edges = 0;
+    awaddr = address;
+    wdata = data;
+    wstrb = 4'hF;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    while (resp == RESP_DROPPED && !(reset_seen && edges_after > 12) && edges < 64) begin
+      @(posedge cfg_clk);
+      edges++;
+      if (!cfg_rst_n) begin
+        reset_seen = 1'b1;
+        edges_after = 0;
+      end else begin
+        edges_after++;
+      end
+      if (taken && bvalid) begin
+        resp = int'(bresp);
+      end
+      if (!taken && awready && wready) begin
+        taken = 1'b1;
+      end
+      #(drive_delay);
+      awvalid = !taken;
+      wvalid = !taken;
+      bready = (resp == RESP_DROPPED);
+    end
+    if (!taken) begin
+      report($sformatf("write to %h not taken in %0d edges", address, edges));
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+  endtask
+
   // A write accepted and left without bready, for a reset to end
   task automatic write_held(input logic [11:0] address, input logic [31:0] data);
     awaddr = address;

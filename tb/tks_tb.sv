@@ -737,12 +737,16 @@ module tks_tb;
   int   cfg_low_edge;
   int   cfg_high_edge;
   logic cfg_pin_seen;
+  int   write_offered_edge;
+  int   write_taken_edge;
 
   initial begin
     cfg_edge = 0;
     cfg_low_edge = NEVER;
     cfg_high_edge = NEVER;
     cfg_pin_seen = 1'b1;
+    write_offered_edge = NEVER;
+    write_taken_edge = NEVER;
   end
 
   always @(posedge cfg_clk) begin
@@ -755,6 +759,14 @@ module tks_tb;
       cfg_high_edge = cfg_edge;
     end
     cfg_pin_seen = cfg_rst_n;
+
+    // write handshakes at the ports, whatever the reset
+    if (s_axil_awvalid && s_axil_wvalid && write_offered_edge == NEVER) begin
+      write_offered_edge = cfg_edge;
+    end
+    if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+      write_taken_edge = cfg_edge;
+    end
   end
 
   always @(negedge cfg_clk) begin
@@ -1877,7 +1889,136 @@ module tks_tb;
     expect_status(3, STATE_IDLE, 1'b0);
     wait_running(0);
     launch(7);
+    wait_streams();
+    wait_results();
+    for (int t = 0; t < 4; t++) begin
+      wait_status(t, STATE_IDLE, 1'b0);
+    end
+
+    command_sweep(CMD_START);
+    command_sweep(CMD_ABORT);
     finish_run(cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Commands at a cfg reset
+  // ---------------------------------------------------------------------------
+
+  // An aborted query ends once every bank has sent a last beat
+  task automatic end_aborted(int tag);
+    wait_credits();
+    for (int b = 0; b < 8; b++) begin
+      send_direct(b, '1, tag, 1'b1);
+    end
+    wait_status(tag, STATE_IDLE, 1'b0);
+    wait_credits();
+  endtask
+
+  // A command to tag 1 is held on the write channels from a quarter cycle after
+  // a core edge, and cfg_rst_n falls for its minimum length SHIFT core cycles
+  // later. Edges are counted from the first at which the pin is sampled low
+  // (edge 0). The register file's reset rises at edge 1 and takes effect at
+  // edge 2, so a write offered at edge -1 is taken at edge 0 and one offered at
+  // edge 0 is taken at edge 1. Whatever the phase, a write answered OKAY acts,
+  // and one that the reset ends unanswered does not.
+  task automatic command_at_reset(logic [31:0] value, int shift, output int offered);
+    int          resp;
+    int          taken;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic        okay;
+    string       name;
+
+    name = (value == CMD_START) ? "START" : "ABORT";
+    if (value == CMD_START) begin
+      start_wait[1] = 1'b1;
+    end else begin
+      starts_taken++;
+      command(1, CMD_START);
+      wait_running(1);
+      abort_sent[1] = 1'b1;
+    end
+
+    align(1'b1);
+    write_offered_edge = NEVER;
+    write_taken_edge = NEVER;
+    fork
+      begin
+        step(8);
+        u_axil.write_across_reset(q_cmd(1), value, resp);
+      end
+      begin
+        step(8 + shift);
+        cfg_reset_assert();
+        step(8);
+        cfg_reset_release();
+      end
+    join
+    step(20);
+
+    offered = write_offered_edge - cfg_low_edge;
+    taken = (write_taken_edge == NEVER) ? NEVER : write_taken_edge - cfg_low_edge;
+    okay = (resp == RESP_OKAY);
+    reg_read(q_status(1), status);
+    if (value == CMD_START) begin
+      expected = okay ? STATE_RUNNING : STATE_IDLE;
+    end else begin
+      expected = okay ? STATE_ABORTING : STATE_RUNNING;
+    end
+    $display("%s offered at cfg reset edge %0d, taken at %0d, response %0d: Q_STATUS %h", name,
+             offered, taken, resp, status);
+    if (status != expected) begin
+      report($sformatf("%s offered at cfg reset edge %0d, taken at %0d, response %0d: %s",
+                       name, offered, taken, resp,
+                       $sformatf("Q_STATUS of tag 1 %h, expected %h", status, expected)));
+    end
+    if (resp == RESP_SLVERR) begin
+      report($sformatf("%s at a cfg reset answered SLVERR", name));
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (t != 1) begin
+        expect_status(t, STATE_IDLE, 1'b0);
+      end
+    end
+
+    // the start's threshold update, then the end of the query without results
+    if (value == CMD_START) begin
+      if (!okay && !start_wait[1]) begin
+        report("a threshold update for tag 1 after a START that had no response");
+      end
+      if (status[1:0] == STATE_RUNNING && start_wait[1]) begin
+        report("tag 1 reads RUNNING after a cfg reset without its start threshold of FFFF");
+      end
+      start_wait[1] = 1'b0;
+      if (status[1:0] == STATE_RUNNING) begin
+        starts_taken++;
+        command(1, CMD_ABORT);
+        end_aborted(1);
+      end
+    end else begin
+      if (status[1:0] == STATE_RUNNING) begin
+        command(1, CMD_ABORT);
+      end
+      end_aborted(1);
+    end
+  endtask
+
+  // The fall of cfg_rst_n swept over seven cfg edges against the write
+  task automatic command_sweep(logic [31:0] value);
+    int         offered;
+    logic [4:0] phases;
+    phases = '0;
+    for (int shift = -7; shift <= 6; shift++) begin
+      command_at_reset(value, shift, offered);
+      phases[0] |= (offered < -1);
+      phases[1] |= (offered == -1);
+      phases[2] |= (offered == 0);
+      phases[3] |= (offered == 1);
+      phases[4] |= (offered > 1);
+    end
+    if (phases != '1) begin
+      report($sformatf("command sweep at cfg reset left out a phase: %b", phases));
+    end
   endtask
 
   task automatic run_both_resets();
