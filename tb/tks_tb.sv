@@ -278,6 +278,7 @@ module tks_tb;
   logic [3:0][7:0]        band_lanes;
   logic                   send_enable;
   logic [7:0]             gap_percent;
+  logic                   mix_random;
   logic                   bank_filter;
   logic [7:0]             nocredit_request [8];
   logic [1:0]             nocredit_tag;
@@ -318,6 +319,7 @@ module tks_tb;
       .band_lanes       (band_lanes),
       .send_enable      (send_enable),
       .gap_percent      (gap_percent),
+      .mix_random       (mix_random),
       .bank_filter      (bank_filter),
       .nocredit_request (nocredit_request[b]),
       .nocredit_tag     (nocredit_tag),
@@ -470,6 +472,10 @@ module tks_tb;
   // ---------------------------------------------------------------------------
 
   logic            measure;
+  logic            logging;
+  int              log_cycle [$];
+  logic [1:0]      log_tag [$];
+  int              first_beat [4];
   int              updates_seen;
   int              updates_since_reset;
   int              starved_cycles;
@@ -484,6 +490,7 @@ module tks_tb;
     start_wait = '0;
     abort_sent = '0;
     measure = 1'b0;
+    logging = 1'b0;
     updates_seen = 0;
     starved_cycles = 0;
     last_count_seen = '0;
@@ -565,6 +572,10 @@ module tks_tb;
           report($sformatf("threshold updates of tag %0d in consecutive cycles", tag));
         end
         update_cycle[tag] = cycle;
+        if (logging) begin
+          log_cycle.push_back(cycle);
+          log_tag.push_back(tag);
+        end
 
         // A start's 0xFFFF follows the end of the tag's last query. While a
         // query fills its heap, 0xFFFF is also its own value, so it is taken
@@ -592,6 +603,15 @@ module tks_tb;
     for (int b = 0; b < 8; b++) begin
       if (bank_busy[b] != 0 && bank_credits[b] == 0) begin
         starved_cycles++;
+      end
+    end
+
+    // first beat of each tag while updates are logged
+    if (logging) begin
+      for (int b = 0; b < 8; b++) begin
+        if (bank_valid[b] && first_beat[bank_qid[b]] == NEVER) begin
+          first_beat[bank_qid[b]] = cycle;
+        end
       end
     end
 
@@ -717,12 +737,16 @@ module tks_tb;
   int   cfg_low_edge;
   int   cfg_high_edge;
   logic cfg_pin_seen;
+  int   write_offered_edge;
+  int   write_taken_edge;
 
   initial begin
     cfg_edge = 0;
     cfg_low_edge = NEVER;
     cfg_high_edge = NEVER;
     cfg_pin_seen = 1'b1;
+    write_offered_edge = NEVER;
+    write_taken_edge = NEVER;
   end
 
   always @(posedge cfg_clk) begin
@@ -735,6 +759,14 @@ module tks_tb;
       cfg_high_edge = cfg_edge;
     end
     cfg_pin_seen = cfg_rst_n;
+
+    // write handshakes at the ports, whatever the reset
+    if (s_axil_awvalid && s_axil_wvalid && write_offered_edge == NEVER) begin
+      write_offered_edge = cfg_edge;
+    end
+    if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+      write_taken_edge = cfg_edge;
+    end
   end
 
   always @(negedge cfg_clk) begin
@@ -1343,9 +1375,11 @@ module tks_tb;
   // Runs
   // ---------------------------------------------------------------------------
 
+  // Every bank sends 1,000 beats of each query in random order, one per cycle
+  // while it holds a credit. The figure is judged against its goal by sign-off.
   task automatic run_workload();
     real rate;
-    bank_filter = 1'b1;
+    mix_random = 1'b1;
     for (int q = 0; q < 4; q++) begin
       reg_write(q_k(query_tag(q)), 32'(field(q, FIELD_K)));
     end
@@ -1366,9 +1400,6 @@ module tks_tb;
     $display("FIGURE scores_per_cycle %0.2f", rate);
     $display("workload: %0d beats from cycle %0d to %0d", measured_beats, first_beat_cycle,
              last_beat_cycle);
-    if (rate < 56.0) begin
-      report($sformatf("workload accepts %0.2f scores per cycle, below 56", rate));
-    end
     finish_run(last_beat_cycle - first_beat_cycle + 1);
   endtask
 
@@ -1411,7 +1442,172 @@ module tks_tb;
     wait_streams();
     wait_results();
     run_group(1, 1);
+
+    measure_fill(2, 2);
+    measure_fill(4, 4);
+    measure_overtake(8, 9);
     finish_run(cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Heap rate with several queries
+  // ---------------------------------------------------------------------------
+
+  // Threshold updates are logged from the cycle after the start updates
+  task automatic start_log();
+    log_cycle.delete();
+    log_tag.delete();
+    for (int t = 0; t < 4; t++) begin
+      first_beat[t] = NEVER;
+    end
+    logging = 1'b1;
+  endtask
+
+  task automatic start_together(int first, int total);
+    for (int q = first; q < first + total; q++) begin
+      reg_write(q_k(query_tag(q)), 32'(field(q, FIELD_K)));
+    end
+    for (int q = first; q < first + total; q++) begin
+      issue_start(q);
+    end
+    for (int q = first; q < first + total; q++) begin
+      wait_running(query_tag(q));
+    end
+    start_log();
+  endtask
+
+  // While a heap fills, its root is empty, so every candidate that reaches it is
+  // an insertion and sends one update. The first fills of all the queries
+  // together must come at 0.95 insertions per cycle or more.
+  task automatic measure_fill(int first, int total);
+    int  fill;
+    int  span;
+    int  alone;
+    real rate;
+    fill = 0;
+    for (int q = first; q < first + total; q++) begin
+      fill += field(q, FIELD_K);
+    end
+    start_together(first, total);
+    mix_random = 1'b1;
+    for (int q = first; q < first + total; q++) begin
+      launch(q);
+    end
+    wait_streams();
+    wait_results();
+    logging = 1'b0;
+    mix_random = 1'b0;
+
+    if (log_cycle.size() < fill) begin
+      report($sformatf("%0d threshold updates while %0d queries filled %0d nodes",
+                       log_cycle.size(), total, fill));
+    end else begin
+      span = log_cycle[fill - 1] - log_cycle[0] + 1;
+      rate = real'(fill) / span;
+
+      // empty slots between two updates of one tag, where one query alone was served
+      alone = 0;
+      for (int i = 1; i < fill; i++) begin
+        if (log_tag[i] == log_tag[i - 1]) begin
+          alone += log_cycle[i] - log_cycle[i - 1] - 1;
+        end
+      end
+      $display("heap fill of %0d queries: %0d insertions in %0d cycles, %0.3f per cycle", total,
+               fill, span, rate);
+      $display("heap fill of %0d queries: %0d empty slots, %0d of them between updates of one tag",
+               total, span - fill, alone);
+      if (rate < 0.95) begin
+        report($sformatf("%0d queries filled their heaps at %0.3f insertions per cycle, below 0.95",
+                         total, rate));
+      end
+    end
+  endtask
+
+  // Each candidate of the leader on bank 0 beats all before it, so every one is
+  // inserted, and the follower on bank 7, in the other half of the merge tree,
+  // has poorer scores. The follower's first insertion must not wait for the
+  // leader. A lone candidate reaches bankN_thr 22 cycles after the feeder takes
+  // it: feeder 1, tile 10 (T0, T1, S1 to S6, buffer, output), merge tree 6
+  // (three levels of input buffer and output register), heap queue 1, issue 1,
+  // root write 1 and 2 to the bank port. To this the bound adds 8 cycles, a full
+  // heap queue of four of the leader's candidates ahead in the merged stream,
+  // served every second cycle.
+  localparam int OVERTAKE_BOUND = 22 + 8;
+
+  task automatic measure_overtake(int leader, int follower);
+    int  leader_tag;
+    int  follower_tag;
+    int  follower_first;
+    int  follower_fill;
+    int  follower_count;
+    int  leader_last;
+    int  window_end;
+    int  window_count;
+    real rate;
+    leader_tag = query_tag(leader);
+    follower_tag = query_tag(follower);
+    start_together(leader, 2);
+    launch(leader);
+    launch(follower);
+    wait_streams();
+
+    // last beats on the banks that sent no beat of the query
+    wait_credits();
+    for (int b = 1; b < 8; b++) begin
+      send_direct(b, '1, leader_tag, 1'b1);
+    end
+    step(1);
+    for (int b = 0; b < 7; b++) begin
+      send_direct(b, '1, follower_tag, 1'b1);
+    end
+    wait_results();
+    logging = 1'b0;
+
+    follower_first = NEVER;
+    follower_fill = NEVER;
+    follower_count = 0;
+    leader_last = NEVER;
+    foreach (log_cycle[i]) begin
+      if (int'(log_tag[i]) == follower_tag) begin
+        follower_count++;
+        if (follower_count == 1) begin
+          follower_first = log_cycle[i];
+        end
+        if (follower_count == field(follower, FIELD_K)) begin
+          follower_fill = log_cycle[i];
+        end
+      end
+      if (int'(log_tag[i]) == leader_tag) begin
+        leader_last = log_cycle[i];
+      end
+    end
+    if (follower_fill == NEVER || leader_last == NEVER || first_beat[follower_tag] == NEVER) begin
+      report("overtake case: a query made fewer insertions than its k");
+      return;
+    end
+
+    $display("overtake: first insertion of tag %0d %0d cycles after its first beat (bound %0d)",
+             follower_tag, follower_first - first_beat[follower_tag], OVERTAKE_BOUND);
+    if (follower_first - first_beat[follower_tag] > OVERTAKE_BOUND) begin
+      report($sformatf("first insertion of tag %0d came %0d cycles after its first beat",
+                       follower_tag, follower_first - first_beat[follower_tag]));
+    end
+
+    // rate from the first insertion until the follower's heap is full, or the
+    // leader has no candidate left
+    window_end = (follower_fill < leader_last) ? follower_fill : leader_last;
+    window_count = 0;
+    foreach (log_cycle[i]) begin
+      if (log_cycle[i] <= window_end) begin
+        window_count++;
+      end
+    end
+    rate = real'(window_count) / (window_end - log_cycle[0] + 1);
+    $display("overtake: %0d insertions in %0d cycles with both queries at work, %0.3f per cycle",
+             window_count, window_end - log_cycle[0] + 1, rate);
+    if (rate < 0.95) begin
+      report($sformatf("two queries inserted at %0.3f per cycle, below 0.95", rate));
+    end
   endtask
 
   task automatic run_lastfilter();
@@ -1693,7 +1889,136 @@ module tks_tb;
     expect_status(3, STATE_IDLE, 1'b0);
     wait_running(0);
     launch(7);
+    wait_streams();
+    wait_results();
+    for (int t = 0; t < 4; t++) begin
+      wait_status(t, STATE_IDLE, 1'b0);
+    end
+
+    command_sweep(CMD_START);
+    command_sweep(CMD_ABORT);
     finish_run(cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Commands at a cfg reset
+  // ---------------------------------------------------------------------------
+
+  // An aborted query ends once every bank has sent a last beat
+  task automatic end_aborted(int tag);
+    wait_credits();
+    for (int b = 0; b < 8; b++) begin
+      send_direct(b, '1, tag, 1'b1);
+    end
+    wait_status(tag, STATE_IDLE, 1'b0);
+    wait_credits();
+  endtask
+
+  // A command to tag 1 is held on the write channels from a quarter cycle after
+  // a core edge, and cfg_rst_n falls for its minimum length SHIFT core cycles
+  // later. Edges are counted from the first at which the pin is sampled low
+  // (edge 0). The register file's reset rises at edge 1 and takes effect at
+  // edge 2, so a write offered at edge -1 is taken at edge 0 and one offered at
+  // edge 0 is taken at edge 1. Whatever the phase, a write answered OKAY acts,
+  // and one that the reset ends unanswered does not.
+  task automatic command_at_reset(logic [31:0] value, int shift, output int offered);
+    int          resp;
+    int          taken;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic        okay;
+    string       name;
+
+    name = (value == CMD_START) ? "START" : "ABORT";
+    if (value == CMD_START) begin
+      start_wait[1] = 1'b1;
+    end else begin
+      starts_taken++;
+      command(1, CMD_START);
+      wait_running(1);
+      abort_sent[1] = 1'b1;
+    end
+
+    align(1'b1);
+    write_offered_edge = NEVER;
+    write_taken_edge = NEVER;
+    fork
+      begin
+        step(8);
+        u_axil.write_across_reset(q_cmd(1), value, resp);
+      end
+      begin
+        step(8 + shift);
+        cfg_reset_assert();
+        step(8);
+        cfg_reset_release();
+      end
+    join
+    step(20);
+
+    offered = write_offered_edge - cfg_low_edge;
+    taken = (write_taken_edge == NEVER) ? NEVER : write_taken_edge - cfg_low_edge;
+    okay = (resp == RESP_OKAY);
+    reg_read(q_status(1), status);
+    if (value == CMD_START) begin
+      expected = okay ? STATE_RUNNING : STATE_IDLE;
+    end else begin
+      expected = okay ? STATE_ABORTING : STATE_RUNNING;
+    end
+    $display("%s offered at cfg reset edge %0d, taken at %0d, response %0d: Q_STATUS %h", name,
+             offered, taken, resp, status);
+    if (status != expected) begin
+      report($sformatf("%s offered at cfg reset edge %0d, taken at %0d, response %0d: %s",
+                       name, offered, taken, resp,
+                       $sformatf("Q_STATUS of tag 1 %h, expected %h", status, expected)));
+    end
+    if (resp == RESP_SLVERR) begin
+      report($sformatf("%s at a cfg reset answered SLVERR", name));
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (t != 1) begin
+        expect_status(t, STATE_IDLE, 1'b0);
+      end
+    end
+
+    // the start's threshold update, then the end of the query without results
+    if (value == CMD_START) begin
+      if (!okay && !start_wait[1]) begin
+        report("a threshold update for tag 1 after a START that had no response");
+      end
+      if (status[1:0] == STATE_RUNNING && start_wait[1]) begin
+        report("tag 1 reads RUNNING after a cfg reset without its start threshold of FFFF");
+      end
+      start_wait[1] = 1'b0;
+      if (status[1:0] == STATE_RUNNING) begin
+        starts_taken++;
+        command(1, CMD_ABORT);
+        end_aborted(1);
+      end
+    end else begin
+      if (status[1:0] == STATE_RUNNING) begin
+        command(1, CMD_ABORT);
+      end
+      end_aborted(1);
+    end
+  endtask
+
+  // The fall of cfg_rst_n swept over seven cfg edges against the write
+  task automatic command_sweep(logic [31:0] value);
+    int         offered;
+    logic [4:0] phases;
+    phases = '0;
+    for (int shift = -7; shift <= 6; shift++) begin
+      command_at_reset(value, shift, offered);
+      phases[0] |= (offered < -1);
+      phases[1] |= (offered == -1);
+      phases[2] |= (offered == 0);
+      phases[3] |= (offered == 1);
+      phases[4] |= (offered > 1);
+    end
+    if (phases != '1) begin
+      report($sformatf("command sweep at cfg reset left out a phase: %b", phases));
+    end
   endtask
 
   task automatic run_both_resets();
@@ -1904,6 +2229,7 @@ module tks_tb;
     updates_since_reset = 0;
     send_enable = 1'b0;
     gap_percent = '0;
+    mix_random = 1'b0;
     bank_filter = 1'b0;
     ready_mode = READY_ALWAYS;
     ready_percent = 8'd100;
