@@ -191,7 +191,8 @@ run sideways. The fabric must keep these rules of the interface document:
 - It sends a beat for every row of a query, in order, and never omits one.
 - It replaces a score by 0xFFFF only when the score is strictly above the last
   threshold received for its query.
-- It sends beats of a tag only while the tag's Q_STATUS reads RUNNING.
+- It begins a query's beats only once the tag's Q_STATUS has read RUNNING, and sends
+  them through the last beat, also after an ABORT.
 
 3.3 Host
 --------
@@ -335,6 +336,55 @@ the SRAMs at SS and FF are needed to replace them.
 
 7. Tile boundary
 ================
+
+The tile is also handed over as a block of its own. Its south edge faces the feeder
+of its bank and its north edge a leaf node of the merge tree, and its ports have the
+meanings listed below.
+
+.. table:: Tile ports
+
+   =======================================  ====  ============================================
+   Ports                                    Dir   Meaning
+   =======================================  ====  ============================================
+   ``in_score``, ``in_qid``, ``in_last``    in    scores, tag and last flag of the beat
+   ``in_valid``                             in    a beat is present, from the feeder's
+                                                  register one cycle after the bank's pins
+   ``in_credit``                            out   one credit returned in each cycle in which
+                                                  it is high, 8 + BLOCK_DEPTH (14) of them
+                                                  after reset. A beat at ``in_valid`` may use
+                                                  it from the second cycle after. Through the
+                                                  feeder's registers, this is a beat that the
+                                                  bank sent while the credit was on
+                                                  ``bankN_credit``.
+   ``in_nocredit``                          out   high for one cycle for each beat that
+                                                  arrived without a credit. The beat is
+                                                  dropped and no credit is returned.
+   ``in_idle``                              out   high for one cycle for each beat dropped
+                                                  because ``qrun`` of its tag was low
+   ``thr_score``, ``thr_qid``               in    threshold update, from the register that
+                                                  drives ``bankN_thr`` and ``bankN_thr_qid``
+   ``thr_valid``                            in    an update is present
+   ``qrun[q]``                              in    high while tag q is RUNNING or ABORTING, and
+                                                  its beats are then taken. While it is low,
+                                                  every beat of q, the last included, is
+                                                  dropped with its credit returned and an
+                                                  ``in_idle`` pulse.
+   ``qclear[q]``                            in    high while tag q is ABORTING, and raised by
+                                                  the top only with ``qrun[q]``. The tile then
+                                                  drops the scores of q, also those in the
+                                                  sorter and the buffer, and a last beat still
+                                                  ends the query.
+   ``bank_id``                              in    bank number N, tied by the top and sent as
+                                                  the bank field of every candidate ID
+   ``out_score``, ``out_id``, ``out_qid``   out   candidate and its tag
+   ``out_valid``                            out   a transfer is present, held until
+                                                  ``out_ready`` is high
+   ``out_ready``                            in    the merge node takes the transfer in this
+                                                  cycle
+   ``out_end``                              out   end token of query ``out_qid``, a transfer
+                                                  of its own after the candidates of the block
+                                                  that carried the last beat
+   =======================================  ====  ============================================
 
 The tile is timed alone, with budgets for the feeder registers of the top under its
 south edge and the merge-node buffers over its north edge, both within 15 um

@@ -141,7 +141,8 @@ The AXI4-Lite ports are on cfg_clk. The AxPROT signals are not implemented.
 
 A bank sends a beat by asserting ``bankN_valid`` for one cycle with the scores, the
 tag and ``bankN_last``. It may send one beat per cycle, and only while it holds a
-credit. Each beat uses one credit, and each ``bankN_credit`` pulse returns one. The
+credit. Each beat uses one credit, and each ``bankN_credit`` pulse returns one. A
+credit may be used from the cycle in which its pulse is on ``bankN_credit``. The
 block holds 14 credits per bank (8 pipeline registers and 6 sorted blocks).
 
 A bank sends a beat for every row of the query, in order, and never omits one. Its
@@ -189,10 +190,12 @@ equal to the threshold is kept, because it can still win on its lower ID.
 
 A threshold update is sent on every bank port at once, as a one-cycle pulse of
 ``bankN_thr_valid`` with the new value and tag, whenever a start or an insertion
-writes the root. At most one root is written per cycle. An update appears at
-``bankN_thr`` 2 cycles after the edge at which the root is written, and takes effect
-at every tile's filter one cycle later. A start always sends 0xFFFF for its tag.
-Pops of the drain send no update.
+writes the root. A candidate that reaches the heap no better than its root is dropped
+there, writes nothing and sends no update. Every other insertion writes the root and
+sends an update, also while the root stays empty (0xFFFF). At most one root is written
+per cycle. An update appears at ``bankN_thr`` 2 cycles after the edge at which the
+root is written, and takes effect at every tile's filter one cycle later. A start
+always sends 0xFFFF for its tag. Pops of the drain send no update.
 
 4. Results stream
 =================
@@ -207,8 +210,9 @@ A query with no real entry sends one result with ``res_score`` 0xFFFF, ``res_id`
 0xFFFFFF and ``res_last`` 1. No real candidate can carry this ID (section 1.1).
 
 ``res_valid`` stays high and the result stays unchanged until ``res_ready`` is high.
-The stream may pause for the heap between results, at most one result is sent every
-two cycles for one query.
+While ``res_ready`` stays high, at most one result of a query is sent every two
+cycles. Results that waited while ``res_ready`` was low may follow in consecutive
+cycles.
 
 5. Registers
 ============
@@ -221,9 +225,9 @@ The register file is on cfg_clk. Addresses are byte addresses, and every registe
 
 .. table:: Register map
 
-   ==============  ==============  ======  ===================================================
+   ==============  ==============  ======  =========================================================
    Address         Name            Access  Contents
-   ==============  ==============  ======  ===================================================
+   ==============  ==============  ======  =========================================================
    0x000           ID              RO      0x544B5301
    0x004           CONFIG          RO      [3:0] BLOCK_DEPTH (6), [15:8] credits per bank (14)
    0x008           CORE_STATUS     RO      [0] core domain in reset
@@ -231,11 +235,11 @@ The register file is on cfg_clk. Addresses are byte addresses, and every registe
    0x104 + 0x10*q  Q_CMD           WO      [0] START, [1] ABORT
    0x108 + 0x10*q  Q_STATUS        RO      [1:0] state (section 1.2), [4] start pending
    0x200           BEATS           RO      beats received on all bank ports
-   0x204           INSERTS         RO      candidates inserted into a heap
+   0x204           INSERTS         RO      candidates that entered a heap, one threshold update each
    0x208           RESULTS         RO      results sent on the stream
    0x20C           IDLE_DROPS      RO      beats dropped because their tag was not running
    0x210           NOCREDIT_DROPS  RO      beats dropped because their bank had no credit
-   ==============  ==============  ======  ===================================================
+   ==============  ==============  ======  =========================================================
 
 Q_CMD, Q_STATUS and the counters face the core domain. The counters are 32 bits,
 wrap, and are cleared only by the core reset. BEATS counts every beat with
@@ -260,7 +264,7 @@ from before the write.
    write to a read-only register                                   SLVERR     none
    write to Q_K of 0 or of a value above 127                       SLVERR     none
    write to Q_CMD with any bit other than 1:0 set                  SLVERR     none
-   read of Q_CMD                                                   OKAY       reads 0
+   read of Q_CMD outside a core reset                              OKAY       reads 0
    access to Q_CMD, Q_STATUS or a counter while the core domain    SLVERR     none, reads 0
    is in reset
    =============================================================  =========  ===========
@@ -271,9 +275,10 @@ from before the write.
 A write of START to Q_CMD of an IDLE tag starts the query. The k in Q_K when the start
 takes effect is captured for the whole query, so Q_K is written before START. A start
 takes one issue slot of the heap. It marks the k first nodes of the tag's heap empty
-and the rest absent, sends a threshold of 0xFFFF, and moves the tag to RUNNING.
-Q_STATUS reads RUNNING from the cycle in which the tiles accept beats of the tag, so a
-bank may send beats of the tag as soon as Q_STATUS has been read as RUNNING.
+and the rest absent and moves the tag to RUNNING. The start's 0xFFFF update appears at
+``bankN_thr`` before Q_STATUS can read RUNNING. Q_STATUS reads RUNNING from the cycle
+in which the tiles accept beats of the tag, so a bank may send beats of the tag as
+soon as Q_STATUS has been read as RUNNING.
 
 A START written while the tag is not IDLE is held pending (Q_STATUS bit 4) and takes
 effect when the tag becomes IDLE. A second START while one is pending has no further
@@ -281,10 +286,11 @@ effect.
 
 A write of ABORT to a RUNNING tag moves it to ABORTING. Its scores are dropped from
 then on, in the tiles and the merge tree and at the heap, and its end tokens are still
-tracked. When the end marker of the query reaches the heap, the tag becomes IDLE with
-no drain and sends no results. An ABORT to a tag that is IDLE, ABORTING or DRAINING
-has no effect, so a drain that has begun always ends with ``res_last``. A write with
-both bits set aborts the running query and holds the START pending.
+tracked. Every bank still sends the query's last beat. When the end marker of the
+query reaches the heap, the tag becomes IDLE with no drain and sends no results. An
+ABORT to a tag that is IDLE, ABORTING or DRAINING has no effect, so a drain that has
+begun always ends with ``res_last``. A write with both bits set aborts the running
+query and holds the START pending.
 
 A DRAINING tag becomes IDLE once its ``res_last`` result has been taken and no heap
 operation of the tag remains.
