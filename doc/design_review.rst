@@ -66,9 +66,9 @@ review of the plan for release 1.1.
      - ``core_reset``, ``cfg_reset``, ``both_resets``
    * - R8
      - medium
-     - The workload read as 8,000 beats over all banks cannot reach 56 scores per cycle.
-     - The workload is 8,000 beats per query on every bank (specification, section 3).
-     - ``workload``
+     - The workload as the requirement states it, k of 100 and four queries of 8,000 beats (1,000 on every bank, 256,000 scores), cannot reach 56 scores per cycle at one insertion per cycle: after the heaps fill, acceptance grows only as n / 400 scores per cycle after n scores, which limits it to about 45.
+     - None. The workload stays as written, and the block misses the goal on it (45.64 scores per cycle, specification, section 3.1).
+     - ``workload``, against the goal of 56 in sign-off ``goals``
    * - R9
      - medium
      - Several starts or root changes in one cycle compete for one threshold bus.
@@ -92,7 +92,7 @@ review of the plan for release 1.1.
    * - S3
      - high
      - A reset of one domain alone flips a toggle against the other domain's copy and makes a false start or abort.
-     - While either reset is in effect and for one cycle after, the core reloads its copies without acting.
+     - The core reloads its copies without acting during its own reset and the cycle after, and during the cfg reset from its second core cycle to the cycle after it. A change in the first cycle of the cfg reset is a write answered OKAY and acts, and the register file's clear of the toggles one cfg edge later falls in the cycles without action.
      - ``cfg_reset``, ``core_reset``
    * - S4
      - medium
@@ -203,12 +203,12 @@ review of the plan for release 1.1.
      - high
      - The tile's view gave each input one setup and one hold value at the tile SDC's transitions and one clock-to-output table from the late analysis: 432 checks at SS within 100 ps of zero slack differed from flat timing by more than 5 ps, up to 44.1 ps (run P13a). The release covered it with a 13 ps margin at the tile clock pins and a 0.91 early derate on the tiles.
      - Check arcs are tables over the clock-pin and data-pin transitions, clock-to-output arcs tables over the clock-pin transition and the load, with a max_transition at each pin at the top of its table's range. The margin and the derate are taken out.
-     - TILE_``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
+     - ``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
    * - F18
      - high
      - The top's own Liberty, through which the die times sixteen copies of the block, had never been compared with the top's netlist.
      - ``make top-agreement`` times every port under a wrapper through the view and from the netlist with the tiles flat, with the budgets' driver, a weaker and a stronger one. The writer moves the clock arcs by the difference between the budgets' driver on the port net's wire and on its lumped load, which the tables would otherwise count twice.
-     - TOP_``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
+     - ``make view-agreement`` and ``make top-agreement`` on P13b's databases (run P14m), in ``make signoff``
    * - F19
      - medium
      - Synthesis shared the feeders' equal run, abort, reset and threshold valid registers across the banks, and the merge nodes' abort registers, and the feeder regions constrained nothing (finding F15).
@@ -223,7 +223,7 @@ review of the plan for release 1.1.
      - medium
      - The layout had no spare cells, so a metal-only ECO had nothing to use.
      - Each level carries groups of eleven RVT spares with their own tie cells, two of them scan flip-flops on the chains (tile 8 groups, top 28).
-     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of release 1.1 has not signed off (run P15c)2
+     - the sign-off of the tile of P14a (``structure``, ``constrained``, ``sdc`` passed with 16 spare flip-flops on the chains); the top of release 1.1 has not signed off (run P15c)
 
 2. Alternatives not taken
 =========================

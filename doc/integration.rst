@@ -65,7 +65,7 @@ between them passes a synchronizer.
    ==============================================  ========  ========
 
 All cell and net delays are derated by 5% early and late, and the delays of the SRAMs
-by 10% (section 6).
+by 10%, which no view of their slow or fast corner supports (section 6).
 
 1.3 Insertion delay
 -------------------
@@ -309,11 +309,11 @@ section 8.
 
 The six SRAMs of the heap are register-file macros of the kit, two each of
 fakeregfile_32x46, fakeregfile_64x64 and fakeregfile_128x64. The kit gives them one
-Liberty view, at typical conditions (0.7 V, 25 C), and the flow and the sign-off use
-that view at SS, TT and FF alike. The three sizes share the same timing values. The
-constraints derate the delays of the macros by 10% early and late instead of the 5%
-of the other cells, and the limits add 2 mW to the power of each macro. The figures of
-the view and what the block makes of them are listed below. All of them are estimates.
+Liberty view, at 0.7 V and 25 C, and the flow and the sign-off use that view at SS,
+TT and FF alike. The three sizes share the same timing values. The constraints
+derate the delays of the macros by 10% early and late instead of the 5% of the other
+cells, and the limits add 2 mW to the power of each macro. The figures of the view
+and what the block makes of them are listed below. All of them are estimates.
 
 .. table:: SRAM figures from the typical-only view (estimates)
 
@@ -333,6 +333,34 @@ The figures of the top that involve them are therefore estimates as well: the se
 and hold of the SRAM levels of the heap at both corners, 48.3 of the 64.6 mW of the
 block with their current, and the static IR drop, which peaks at the SRAMs. Views of
 the SRAMs at SS and FF are needed to replace them.
+
+The 10% is the sign-off command's minimum derate for a macro with only a typical
+view (``typical_view_derate_percent`` = 10, ``signoff help limits``). Nothing in the
+kit derives it, and the kit's own cells spread far more than 10% between its
+corners. The table below gives the delay of two of them at SS and FF over their
+delay at TT, taken point by point over the whole table of the arc, from the kit's
+RVT Liberty files (``asap7sc7p5t_INVBUF_RVT_*_nldm_220122`` and
+``asap7sc7p5t_SEQ_RVT_*_nldm_220123``).
+
+.. table:: Kit cells at SS and FF against TT
+
+   ============================================  ==============  ==============
+   Arc                                           SS / TT         FF / TT
+   ============================================  ==============  ==============
+   BUFx4_ASAP7_75t_R, A to Y, cell_rise          1.31 to 1.59    0.68 to 0.78
+   the same, at an input transition of 5 ps      1.41 to 1.59    0.68 to 0.76
+   DFFHQNx1_ASAP7_75t_R, CLK to QN, cell_rise    1.41 to 1.59    0.67 to 0.73
+   ============================================  ==============  ==============
+
+The setup of the SRAM paths at SS is therefore unverified. Release 1.0's worst setup
+path at SS, +0.9 ps (run P13b), starts at a level-4 SRAM read and ends at level 3's
+compare, one of the heap's one-cycle loops. The read is timed there at 239.8 ps, and
+the path keeps positive slack only while the read at SS, derate included, stays
+within 240.7 ps, 1.104 times the view's 218 ps. If the read slowed as a register's
+clock to output does, by 1.41 to 1.59 times, it would take 307 to 346 ps, and that
+path would miss by about 67 to 105 ps, or by 82 to 123 ps with the 5% late derate
+of the other cells on the slower read. In the same way the hold of paths from a
+read at FF rests on 196.2 ps, where the kit's spread gives 147 to 170 ps.
 
 7. Tile boundary
 ================
@@ -465,6 +493,15 @@ does not set, and it checks the update edge of the filter at the ports in all ru
 In release 1.0 synthesis merged the equal run and abort registers of the feeders
 across the banks into one set, placed with the feeder of bank 0. This checkout keeps
 them one a bank.
+
+Release 1.0 has 35 tile input pins above the 320 ps transition limit at SS, up to
+436 ps on the broadcast ``qclear`` and ``qrun`` nets (run P13b). The first cell
+inside each of those tiles is timed beyond its tables. No check of release 1.0 saw
+these pins, since its tile views carried no max_transition and the flat timing
+script checks no slew. The views of this checkout carry the limit (section 3.1).
+
+The setup of the SRAM paths at SS rests on the 10% derate of a typical-only view
+and is unverified, in release 1.0 as in this checkout (section 6).
 
 9. Spare cells
 ==============

@@ -295,9 +295,13 @@ query and holds the START pending.
 A DRAINING tag becomes IDLE once its ``res_last`` result has been taken and no heap
 operation of the tag remains.
 
-A reset of either domain alone creates no command: while either domain's reset is in
-effect, and for one cycle after, the core takes the command state of the cfg domain
-as it is and does not act on it.
+A reset of either domain alone creates no command, and a command answered OKAY
+acts. A START or ABORT accepted at the second cfg_clk edge at which ``cfg_rst_n`` is
+sampled low is answered OKAY in the next cfg_clk cycle and acts like any other. If
+``s_axil_bready`` is low in that cycle, the reset ends the transfer without a
+response, and the command still acts. A write accepted at the next edge has no
+effect and no response, and no write is accepted after it until the cfg reset has
+ended (section 6).
 
 6. Resets
 =========

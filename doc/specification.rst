@@ -30,9 +30,11 @@ The main figures of the block are listed below.
    Input rate                           64 scores per cycle (8 banks x 8 lanes)
    Heap rate                            one operation per cycle over all queries,
                                         one per two cycles within a query
+   Heap queue                           8 entries per query
    Queries in flight                    4 (2-bit tag)
    k                                    1 to 127 per query
-   Sustained acceptance (goal)          at least 56 scores per cycle
+   Sustained acceptance (goal)          at least 56 scores per cycle, missed
+                                        (section 3.1)
    Tiles                                8 copies of ``tks_tile``, orientation R0
    SRAMs                                2 x 32x46, 2 x 64x64, 2 x 128x64 (1R1W)
    Sorted blocks per tile               BLOCK_DEPTH = 6 (legal range 2 to 6)
@@ -106,11 +108,38 @@ and the row travels once per block.
 Each merge node has two inputs, each with a two-entry buffer whose ready is a
 register, and an output register. In each cycle it takes an end marker from either
 head into a per-query end flag of that input, drops a head whose score fails its
-query's threshold or whose query is aborted, and sends the better of the remaining
-heads. It sends the end marker of a query when both inputs' flags for it are set.
-An end marker never blocks an input, because banks may end their queries in any
-order. The order of candidates is free, since the heap's result does not depend on
+query's threshold or whose query is aborted, and sends one of the remaining
+candidates. It sends the end marker of a query when both inputs' flags for it are
+set. An end marker never blocks an input, because banks may end their queries in
+any order.
+
+The heap's issue stage steers every node with two registered vectors of one bit per
+query, as listed below (section 2.4).
+
+.. table:: Queue state sent to the merge nodes
+
+   ==============  ========================================  ==============================
+   Signal          Set while the query's queue holds         Effect in each node
+   ==============  ========================================  ==============================
+   ``query_hold``  7 entries or more (QUEUE_DEPTH - 1)       no candidate or end marker of
+                                                             the query is sent
+   ``query_want``  fewer than 3 entries                      the query's candidates go
+                                                             before those of a query that
+                                                             is not wanted
+   ==============  ========================================  ==============================
+
+When the head of an input is a live candidate of a held query and the entry behind
+it a live candidate of a query that is not held, the entry behind it may leave
+first. Only a live candidate of another query is passed, so the candidates of one
+query leave an input in their order, and no candidate passes an end marker. Between
+two candidates that are both wanted or both not, the node sends the better key. The
+order of candidates is otherwise free, since the heap's result does not depend on
 it, and sending the better head first only lowers the threshold sooner.
+
+The root's output is taken by the issue stage in every cycle, so the root has no
+ready. A query's hold is set at the edge at which its queue reaches seven entries,
+and the candidate that the root picks in the cycle before that edge still enters the
+queue, whose eighth entry is there for it.
 
 2.4 Heap
 --------
@@ -139,10 +168,16 @@ and 6 are written in the cycle of their compare.
 Two operations of one query enter the heap at least two cycles apart. With one
 cycle between them, level 1's write would depend on level 2's write in the same
 cycle, and so on down to the level-6 SRAM data, about 1.1 ns against the 0.88 ns
-left in the cycle. With the spacing, every bypass between levels is a register. The
-issue stage keeps a short queue per query and takes a different query each cycle, so
-it issues every cycle whenever two queries have work, and every second cycle for one
-query alone.
+left in the cycle. With the spacing, every bypass between levels is a register.
+
+The issue stage keeps a queue of eight entries per query (QUEUE_DEPTH), which
+holds candidates and end markers in their order of arrival, and takes a different
+query each cycle. It therefore issues every cycle whenever two queries have work in
+their queues, and every second cycle for one query alone. It tells the merge tree
+which queues are nearly full and which nearly empty (section 2.3). The tree then
+holds back the candidates of a query whose queue is nearly full, so that they do
+not stop those of the other queries, and sends first those of a query whose queue
+runs low. The rates that this reaches are given in section 3.2.
 
 2.5 Query control and drain
 ---------------------------
@@ -159,23 +194,58 @@ and the last pop carries ``res_last``. Drains are served one query at a time.
 3.1 Sustained workload
 ----------------------
 
-The sustained workload has k of 100 and four queries started together, each with
-8,000 uniformly random beats on every bank, interleaved. This is 2,048,000 scores,
-at least 32,000 cycles at 64 scores per cycle. With an exact threshold, a query that
-has seen n random scores has made about k (1 + ln(n / k)) insertions, which is about
-950 for n = 512,000 and k = 100. The four queries need about 3,800 heap slots in
-32,000 cycles, so the heap is busy only while the heaps fill. Filling four heaps
-takes 400 insertions at one per cycle, and the banks stall on credit until the
-thresholds have fallen.
+The requirement sets the sustained workload as k of 100 and four queries of 8,000
+uniformly random beats each. A beat is one bank's eight scores, so the workload is
+32,000 beats and 256,000 scores, 1,000 beats of each query on every bank. The four
+queries start together, and each bank sends their beats interleaved at random. The
+block must accept an average of at least 56 scores per cycle on it, which is at
+most 4,571 cycles.
 
-The other reading of the workload, 8,000 beats per query over all banks, gives
-256,000 scores. After the heaps fill, acceptance can grow only as n / 400 scores per
-cycle after n scores, so those scores need at least about 5,660 cycles, which is 45
-scores per cycle and below the goal. The block is therefore specified for 8,000 beats
-per query on every bank.
+The heap's rate of one insertion per cycle limits this. Filling the four heaps
+takes 400 insertions, at least 400 cycles. With an exact threshold, a query that
+has seen m scores inserts its next score with a probability of about k / m. After n
+scores over the four queries, each new score therefore costs about 400 / n
+insertions, and acceptance can grow only as n / 400 scores per cycle. From 400
+scores it reaches the input rate of 64 per cycle at 25,600 scores, after
+400 ln 64 = 1,664 cycles, and the remaining 230,400 scores take 3,600 cycles. The
+workload thus needs about 5,660 cycles, about 45 scores per cycle. Counted from
+the scores that the block can hold when the fill ends, about 1,400 with the 400
+inserted, the middle step shortens to about 1,160 cycles, and even that gives only
+about 50 scores per cycle.
 
-The bench measures accepted scores over the cycles from the first offered beat to the
-last accepted one.
+The bench (run ``workload``) measures accepted scores over the cycles from the first
+offered beat to the last accepted one. The block accepts 45.64 scores per cycle
+(5,609 cycles, seed 1) and misses the goal of 56.
+
+3.2 Heap rate
+-------------
+
+While a heap fills its root is empty, so every candidate that reaches it is an
+insertion. Over a fill of two or more heaps the heap must take at least 0.95
+insertions per cycle, which allows for the fill's first cycles. In the overtaking
+case, query A sends on bank 0 candidates that are each better than all before them
+and query B sends worse ones on bank 7, and B must not wait for A. The bench's
+``single`` run measures the cases below (seed 1).
+
+.. table:: Heap insertion rate
+
+   ==============  ===================================  =================  =============
+   Case            Traffic and measure                  Bound              Measured
+   ==============  ===================================  =================  =============
+   Two queries     k 127 each, first 254 insertions     0.95 per cycle     0.914, missed
+   Four queries    k 100 each, first 400 insertions     0.95 per cycle     0.969
+   Overtaking      B's first insertion after its first  30 cycles          28 cycles
+                   beat
+   Overtaking      insertions while both queries work   0.95 per cycle     0.988
+   ==============  ===================================  =================  =============
+
+The two-query fill falls short because each tile sends its sorted blocks in their
+order of arrival, each up to eight candidates of one query, and each node input
+holds two entries. While one query's queue is held, its candidates fill the nodes'
+buffers and the tiles' head blocks, and the other query's candidates reach the root
+only by passing a held head. In that fill a query's candidates stood at the head of
+some tile in 96% of the cycles, while its queue at the heap was empty in a third of
+them. Reaching 0.95 needs deeper reordering in the merge tree or the tiles.
 
 4. Clocks, modes and resets
 ===========================
@@ -197,7 +267,8 @@ every second rising edge of core_clk. The two clocks are timed as related clocks
 no synchronizer lies between them. The alignment error at the pins that the clock
 generator must hold is given in the integration notes, and the constraints add it to
 the uncertainty between the clocks. Setup uncertainty is 30 ps and hold uncertainty
-8 ps on both clocks, with derates of 5% early and late.
+8 ps on both clocks, with derates of 5% early and late. The SRAMs have a typical
+view only and are derated by 10% (integration notes, section 6).
 
 The core_clk port is at the middle of the north edge. The top's tree reaches the eight
 tile clock pins, at the middle of each tile's north edge, earlier than its own
@@ -557,10 +628,10 @@ tile's data pins see a median transition of 45 ps at SS (22 ps at FF), and 54 pi
 see more than 160 ps. The slowest are the broadcast ``qclear`` and ``qrun`` nets, up
 to 436 ps at SS. The kit's cell tables and its limit on every net end at 320 ps, so
 the data axis ends there, and each data pin of the view carries a max_transition of
-320 ps, which the parent's repair and slew check then hold it to. The 35 tile pins
-of run P13b above 320 ps at SS were under no limit before and need buffers in the
-next top. The tile's clock pins see 17.1 to 17.8 ps at SS (10.0 to 10.5 ps at FF),
-and the top's own core_clk pin 75 ps at SS from the budgets' BUFx4_ASAP7_75t_R. The
+320 ps, which the parent's repair and slew check then hold it to. Release 1.0
+leaves 35 tile pins above that limit at SS (integration notes, section 8). The
+tile's clock pins see 17.1 to 17.8 ps at SS (10.0 to 10.5 ps at FF), and the top's
+own core_clk pin 75 ps at SS from the budgets' BUFx4_ASAP7_75t_R. The
 clock axis ends at 160 ps, with room above both, and the clock pin carries that
 limit. Between points OpenSTA interpolates linearly. At tile 4's ``in_valid``, driven
 at 33 ps with its clock pin at 19 ps, the SS table gives 482.6 ps, the tile's own
@@ -661,19 +732,31 @@ The changes made after the freeze, each with its reason:
 
 .. table:: RTL changes after the freeze
 
-   ==============================  =============================================  ==================
-   Change                          Reason                                         Source
-   ==============================  =============================================  ==================
-   Tile assertions wait for a      they fire from a random start before the       top gate-level
-   first reset                     first reset reaches the tile                   simulation, P8
-   The results' output register    ``res_ready`` reached the enable of its        top setup at SS,
-   loads through its own enable    clock gate, whose clock ran 170 ps ahead of    -38.0 ps, P8
+   ==============================  ========================================================  ==================
+   Change                          Reason                                                    Source
+   ==============================  ========================================================  ==================
+   Tile assertions wait for a      they fire from a random start before the                  top gate-level
+   first reset                     first reset reaches the tile                              simulation, P8
+   The results' output register    ``res_ready`` reached the enable of its                   top setup at SS,
+   loads through its own enable    clock gate, whose clock ran 170 ps ahead of               -38.0 ps, P8
    instead of a clock gate         the port registers' clock
-   ==============================  =============================================  ==================
+   Query control acts on a         a START or ABORT answered OKAY at that edge never acted   bench run
+   command toggled at the cfg                                                                ``cfg_reset``
+   edge where the cfg reset
+   takes effect (interface
+   document, section 5.3)
+   Merge nodes hold and prefer     a full queue's candidate stopped every other query        bench run
+   queries by the heap queues'                                                               ``single``
+   state, a live tail passes a
+   held head, the root has no
+   ready, and the queues hold
+   eight entries (sections 2.3
+   and 2.4)
+   ==============================  ========================================================  ==================
 
-Both leave the function unchanged, and the bench and its mutants were run again on
-the changed RTL. The tile's netlist changed with the first, although the guarded
-code is left out of synthesis: any edit to the RTL, even a register that drives
-nothing, renumbers the cells that synthesis creates and changes the order in which
-ABC maps them, so the mapped netlist differs (8,776 and 8,789 cells for the same
-function).
+The first two leave the function unchanged. The tile's netlist changed with the
+first, although the guarded code is left out of synthesis: any edit to the RTL, even
+a register that drives nothing, renumbers the cells that synthesis creates and
+changes the order in which ABC maps them, so the mapped netlist differs (8,776 and
+8,789 cells for the same function). The last two change the function. The bench, its
+coverage and its mutants were run on the RTL with all four changes.

@@ -69,7 +69,7 @@ not built (below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained acceptance | at least 56 scores per cycle | 60.58 | bench run `workload`, P13b |
+| Sustained acceptance | at least 56 scores per cycle on the sustained workload (k of 100, four queries of 8,000 beats, 1,000 on every bank, 256,000 scores) | missed: 43.57, since one insertion per cycle limits it to about 45 (specification, section 3.1); 60.58 on eight times that workload (8,000 beats of each query on every bank) | bench run `workload` at commit `45c3e61` on release 1.0's RTL; the eight-fold workload in P13b |
 | Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P13b |
 | Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, both levels, P13b |
 | Mutants caught | 85% and 70% | 96.7% and 100% (top), 100% and 100% (tile) | sign-off `mutants`, P13b |
@@ -81,12 +81,12 @@ not built (below).
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.0% SLVT, 32.0% RVT | `make vt-mix`, run P13b |
 | Top sign-off | SIGNOFF PASS | PASS, 28 passed | run P13b (`make signoff` from a clean checkout) |
 | Release bars (`--release`) | SIGNOFF PASS | tile PASS, 26 passed; top PASS, 29 passed | run P13b's databases, `--out` of their own |
-| Top setup, routed, func | met | +0.9 ps (SS), +157.1 ps (TT), +224.7 ps (FF) | run P13b (P11g: -237.7 ps) |
+| Top setup, routed, func | met | +0.9 ps (SS), +157.1 ps (TT), +224.7 ps (FF); the SRAM paths' setup at SS rests on a 10% derate of their typical-only view and is unverified (integration notes, section 6) | run P13b (P11g: -237.7 ps) |
 | Top setup, shift | met | +4,482.7 ps (SS), +4,633.2 ps (TT), +4,718.7 ps (FF) | run P13b |
 | Top hold, routed, both modes | met | +5.0 ps (FF), +14.1 ps (TT), +16.4 ps (SS) | run P13b (P11g: -2.1 ps) |
-| Top slew and capacitance | Liberty's limits | met (worst slew 0.3195 ns against 0.32 ns) | run P13b |
+| Top slew and capacitance | Liberty's limits | met at the pins of the top's cells and SRAMs (worst slew 0.3195 ns against 0.32 ns); 35 tile input pins above 320 ps at SS (up to 436 ps), which no check saw, since the tile views carried no limit (integration notes, section 8) | run P13b |
 | Top static IR drop | 2.0% | 1.34% (VDD), 1.72% (VSS) | run P13b |
-| Flat timing | met at SS and FF | func: setup +0.9 ps (SS), +222.8 ps (FF), hold +16.4 ps (SS), +5.0 ps (FF); shift: setup +4,487.9 ps (SS), +4,720.6 ps (FF), hold +29.7 ps (SS), +5.9 ps (FF) | `make flat-timing` in run P13b (P12h: -2.6 ps func SS) |
+| Flat timing | met at SS and FF | func: setup +0.9 ps (SS), +222.8 ps (FF), hold +16.4 ps (SS), +5.0 ps (FF); shift: setup +4,487.9 ps (SS), +4,720.6 ps (FF), hold +29.7 ps (SS), +5.9 ps (FF); SRAM paths at SS unverified, as above | `make flat-timing` in run P13b (P12h: -2.6 ps func SS) |
 | Port register skew | 45.5 ps | 41.3 ps (SS), 37.5 ps (TT), 34.2 ps (FF) | run P13b |
 | core_clk to cfg_clk skew at the crossing registers | stated | 14.1 ps (SS), 18.3 ps (FF), after the tree | run P11g (P13b's clock tree report is the same, line for line) |
 | Top DRC, LVS and router markers | none | DRC pass, LVS pass, 0 | run P13b |
@@ -126,6 +126,17 @@ east column's branch of the tree holds no point earlier than the leaves already 
 In `signoff/pending`: the views' agreement checks have not yet passed in a
 `make signoff` of the rebuilt design, and the locked limits load each SRAM with
 8.05 mW in the drop analysis where the requirements assume 2 mW.
+
+The function has two known weaknesses. While two queries fill their heaps, the heap
+takes 0.914 insertions per cycle against 0.95 (bench run `single`, specification,
+section 3.2). Each tile sends its sorted blocks in their order of arrival, so while
+one query's queue at the heap is held, its candidates fill the merge nodes'
+two-entry buffers and the tiles' head blocks, and the other query's reach the heap
+only by passing a held head. An ABORT written after a START has taken effect but
+before Q_STATUS of the tag has been read as RUNNING leaves the tag ABORTING until a
+core reset, because the bank fabric begins a query's beats only once it has read
+RUNNING (integration notes, section 3.2), so no bank sends the last beat that ends
+the query.
 
 Known weaknesses: the relay's reset value of query 3's run flag is a surviving
 mutant, which the bench cannot reach from the ports (the flag is set for one cycle in
