@@ -45,11 +45,13 @@ utl::redirectFileEnd
 # ---------------------------------------------------------------- repair
 # Only cells that the repair adds or resizes may move: every other cell is
 # locked through legalization and placed again after it. The repairs time
-# the extracted parasitics, outside an incremental route, and the design is
-# routed globally again once they are legal: inside an incremental route each
-# new buffer was routed on its own, 45 minutes for 184 hold buffers in run P8.
+# the extracted parasitics inside an incremental global route, which gives
+# new guides to the nets that they change and keeps the guides of every
+# other net, which the database holds from the global route stage.
 set shapes_before [net_shapes]
 remove_fillers
+set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
+global_route -start_incremental
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
@@ -218,72 +220,64 @@ proc legalize_changed {} {
 }
 legalize_changed
 
-# Nets whose pins changed or moved are counted for the report
-set shapes_after [net_shapes]
-set changed 0
-dict for {name pins} $shapes_after {
-    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
-        incr changed
+# Nets whose pins changed or moved
+proc changed_nets {before} {
+    set changed {}
+    dict for {name pins} [net_shapes] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend changed $name
+        }
     }
+    return $changed
 }
-# The router keeps a net that has wires as it is, so every signal wire is
-# destroyed first and the signal nets are routed globally and in detail again.
-# Keeping the routes of the nets whose pins did not change was tried in runs
-# P11b, P11c and P11f: with every net of a changed cell's neighbours routed
-# again, the merge root's nets into the cand registers, kept out of the
-# global router's view by the wires round them, came back 185 um longer
-# (35 pins over slew at sign-off); with those long nets kept, the detailed
-# router stopped on pins without access in every attempt and its third
-# attempt stalled at 10,592 violations.
-# Routed again only on the changed nets, the detailed router had stopped on
-# pins of untouched cells that had no access point left (DRT-1231). The clock
-# nets keep their routes, so that the clock delays that the hold repair above
-# read from the extraction stand: rerouted too, they moved the capture clock
-# of scan links by up to 24 ps at FF (run P10b, 360 hold misses at sign-off).
-# A clock net whose pins the clock steps above changed is routed again, since
-# its old wires no longer reach them (DRT-0206 at a strip leaf's delay buffer).
+
+# The changed nets lose their wires and get new guides. A full global route
+# here, as in runs P11g and P15c, routed every net afresh and detoured the
+# merge root's nets into the cand registers down a channel between the tiles
+# (-177.3 ps in P15c, against +6.8 ps on the extraction and estimates), so
+# the other nets keep the guides that their routed wires followed.
+proc route_changed {before} {
+    set block [ord::get_db_block]
+    set changed [changed_nets $before]
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    return $changed
+}
+set changed [llength [route_changed $shapes_before]]
+
+# Nets that a detour of the new guides lengthens are repaired on them, and
+# only the cells of that repair are routed again.
+estimate_parasitics -global_routing
+set shapes_repair [net_shapes]
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+legalize_changed
+set repaired [llength [route_changed $shapes_repair]]
+set file [open $report a]
+puts $file [format "%-40s %10d" "nets given new guides" $changed]
+puts $file [format "%-40s %10d" "nets given new guides by design repair" $repaired]
+close $file
+
+# Every signal wire is taken off and the detailed router routes the design
+# again along the guides. Kept wires left pins of untouched cells without an
+# access point (DRT-1231) in runs P11b to P11f. The clock nets keep their
+# routes, so that the clock delays that the hold repair above read from the
+# extraction stand: rerouted too, they moved the capture clock of scan links
+# by up to 24 ps at FF (run P10b, 360 hold misses at sign-off). A clock net
+# whose pins the clock steps above changed lost its wires with the changed
+# nets and has a new guide.
 set kept_clock_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {[$net getSigType] eq "CLOCK" && [dict exists $shapes_before $name]
-        && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
+    if {[$net getSigType] eq "CLOCK"} {
         incr kept_clock_nets
         continue
     }
     odb::dbWire_destroy [$net getWire]
 }
-
-# A few gcells may stay over capacity, which the detailed router resolves: run
-# P10b's 736 hold buffers left 15 units of overflow in seven gcells of the
-# merge band beside the east column (GRT-0116). The count is reported, and
-# the detailed route below must still end with no violation.
-proc eco_global_route {round} {
-    global build report route_layers layer_adjustment
-    set congestion $build/reports/15_eco_congestion_$round.rpt
-    file delete $congestion
-    global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
-    set overflow 0
-    if {[file exists $congestion]} {
-        set file [open $congestion]
-        set overflow [regexp -all {violation type} [read $file]]
-        close $file
-    }
-    set file [open $report a]
-    puts $file [format "%-40s %10d" "global route $round, gcells over capacity" $overflow]
-    close $file
-}
-set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
-eco_global_route 1
-
-# Nets that the route detoured round that overflow came back with up to
-# 0.89 ns of slew and 45 fF (run P10b, merge root to cand_id and cand_score),
-# so design repair runs on the new routes, and the repaired nets are legalized
-# and routed again.
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-legalize_changed
-eco_global_route 2
 set file [open $report a]
 puts $file [format "%-40s %10d" "clock nets that keep their routes" $kept_clock_nets]
 close $file
@@ -308,8 +302,5 @@ if {[check_antennas -report_file $build/reports/15_eco_antennas.rpt]} {
 global_connect
 check_supplies
 
-set file [open $report a]
-puts $file "\nNets whose pins changed or moved: $changed"
-close $file
 
 write_stage 15_eco
