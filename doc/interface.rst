@@ -330,9 +330,12 @@ the counters and restarts the credit return of section 3.2. The register file ke
 Q_K. While it lasts, accesses to the core-facing registers complete with SLVERR.
 
 A cfg reset alone returns Q_K to 100 and ends any AXI4-Lite transfer in progress
-without a response. Queries in the core go on. While the cfg domain is in reset, no
-``s_axil_*ready`` output is high.
+without a response. Queries in the core go on. A ready output that rose at the edge
+where the cfg domain enters reset stays high for that cfg_clk cycle, and a transfer
+that it completes has no effect and no response (section 5.3). From the next edge
+until the reset ends, no ``s_axil_*ready`` output is high.
 
-No port accepts a transfer while the logic behind it is in reset: ``bankN_credit``
-and ``res_valid`` are low while the core domain is in reset, and the AXI4-Lite
-ready outputs are low while the cfg domain is in reset.
+Apart from that one cfg_clk cycle, no port accepts a transfer while the logic behind
+it is in reset: ``bankN_credit`` and ``res_valid`` are low while the core domain is in
+reset, and the AXI4-Lite ready outputs are low from the second cfg_clk cycle of the
+cfg reset on.
