@@ -46,7 +46,7 @@ module tks_heap_issue
 );
 
   localparam int COUNT_W    = $clog2(QUEUE_DEPTH) + 1;
-  localparam int WANT_BELOW = 3;
+  localparam int WANT_BELOW = 4;
 
   logic [NUM_QUERIES-1:0]              push;
   logic [NUM_QUERIES-1:0]              pop;
@@ -96,9 +96,11 @@ module tks_heap_issue
   end
 
   // Queue state for the merge tree. A held query's candidates wait in the tree
-  // and a wanted one's go first. A hold set at the edge where a queue reaches
-  // QUEUE_DEPTH - 1 still lets in the candidate in the root's output register
-  // and the one that the root picks in that cycle, which fills the queue exactly.
+  // and a wanted one's go first. Each merge node registers the hold again, so
+  // the root sees it two cycles after the count. A hold set at the edge where
+  // a queue reaches QUEUE_DEPTH - 2 still lets in the candidate in the root's
+  // output register and the ones that the root picks in the next two cycles,
+  // which fills the queue exactly.
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QUERIES; q++) begin
       if (reset) begin
@@ -106,7 +108,7 @@ module tks_heap_issue
         query_want[q] <= 1'b0;
       end else begin
         query_want[q] <= count_next[q] < COUNT_W'(WANT_BELOW);
-        query_hold[q] <= count_next[q] >= COUNT_W'(QUEUE_DEPTH - 1);
+        query_hold[q] <= count_next[q] >= COUNT_W'(QUEUE_DEPTH - 2);
       end
     end
   end

@@ -43,6 +43,8 @@ module tks_merge_node
 
   logic [NUM_QUERIES-1:0][SCORE_W-1:0] threshold;
   logic [NUM_QUERIES-1:0]              aborted;
+  logic [NUM_QUERIES-1:0]              held;
+  logic [NUM_QUERIES-1:0]              wanted;
 
   entry_t [1:0]                        incoming;
   entry_t [1:0]                        head;
@@ -110,11 +112,17 @@ module tks_merge_node
     assign threshold[q] = value;
   end
 
+  // Each node keeps its own copy of the heap queues' state, so that the
+  // long wire from the issue stage ends at a register.
   always_ff @(posedge clk) begin
     if (reset) begin
       aborted <= '0;
+      held    <= '0;
+      wanted  <= '0;
     end else begin
       aborted <= query_abort;
+      held    <= query_hold;
+      wanted  <= query_want;
     end
   end
 
@@ -200,12 +208,12 @@ module tks_merge_node
     assign head_marker[side] = head_valid[side] && head[side].marker;
     assign head_fail[side]   = head_valid[side] && !head[side].marker && (head_above_threshold[side] || aborted[head[side].qid]);
     assign head_live[side]   = head_valid[side] && !head[side].marker && !head_fail[side];
-    assign head_ready[side]  = head_live[side] && !query_hold[head[side].qid];
+    assign head_ready[side]  = head_live[side] && !held[head[side].qid];
     assign tail_live[side]   = tail_valid[side] && !tail[side].marker && !tail_above_threshold[side] && !aborted[tail[side].qid];
-    assign use_tail[side]    = head_live[side] && query_hold[head[side].qid] && tail_live[side] && !query_hold[tail[side].qid];
+    assign use_tail[side]    = head_live[side] && held[head[side].qid] && tail_live[side] && !held[tail[side].qid];
     assign front[side]       = use_tail[side] ? tail[side] : head[side];
     assign front_ready[side] = head_ready[side] || use_tail[side];
-    assign front_want[side]  = front_ready[side] && query_want[front[side].qid];
+    assign front_want[side]  = front_ready[side] && wanted[front[side].qid];
   end
 
   // The four compares run beside the choice of head or tail. A wanted query
@@ -229,7 +237,7 @@ module tks_merge_node
 
   // End markers
   assign end_both    = end_flag[0] & end_flag[1];
-  assign end_ready   = end_both & ~query_hold;
+  assign end_ready   = end_both & ~held;
   assign marker_send = (end_ready != '0) && out_space;
 
   always_comb begin

@@ -1516,14 +1516,9 @@ module tks_tb;
                fill, span, rate);
       $display("heap fill of %0d queries: %0d empty slots, %0d of them between updates of one tag",
                total, span - fill, alone);
-      // The two-query fill is a figure, held to 0.95 by a goal of the sign-off
-      // configuration, where its miss is listed.
-      if (total == 2) begin
-        $display("FIGURE two_query_fill_per_cycle %0.3f", rate);
-      end else if (rate < 0.95) begin
-        report($sformatf("%0d queries filled their heaps at %0.3f insertions per cycle, below 0.95",
-                         total, rate));
-      end
+      // Held to 0.95 by goals of the sign-off configuration, where a miss is
+      // listed
+      $display("FIGURE fill_%0d_queries_per_cycle %0.3f", total, rate);
     end
   endtask
 
@@ -1533,10 +1528,12 @@ module tks_tb;
   // leader. A lone candidate reaches bankN_thr 22 cycles after the feeder takes
   // it: feeder 1, tile 10 (T0, T1, S1 to S6, buffer, output), merge tree 6
   // (three levels of input buffer and output register), heap queue 1, issue 1,
-  // root write 1 and 2 to the bank port. To this the bound adds 8 cycles, a full
-  // heap queue of four of the leader's candidates ahead in the merged stream,
-  // served every second cycle.
-  localparam int OVERTAKE_BOUND = 22 + 8;
+  // root write 1 and 2 to the bank port. To this the bound adds the cycles in
+  // which the merge tree may still send the leader's candidates first: the
+  // leader's heap queue takes 8 cycles to reach four entries, where it is no
+  // longer wanted, with one candidate in each cycle and one out every second
+  // cycle, and the want reaches the root through two registers.
+  localparam int OVERTAKE_BOUND = 22 + 8 + 2;
 
   task automatic measure_overtake(int leader, int follower);
     int  leader_tag;
