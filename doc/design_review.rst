@@ -67,7 +67,7 @@ review of the plan for release 1.1.
    * - R8
      - medium
      - The workload as the requirement states it, k of 100 and four queries of 8,000 beats (1,000 on every bank, 256,000 scores), cannot reach 56 scores per cycle at one insertion per cycle: after the heaps fill, acceptance grows only as n / 400 scores per cycle after n scores, which limits it to about 45.
-     - None. The workload stays as written, and the block misses the goal on it (45.64 scores per cycle, specification, section 3.1).
+     - None. The workload stays as written, and the block misses the goal on it (46.36 scores per cycle, specification, section 3.1).
      - ``workload``, against the goal of 56 in sign-off ``goals``
    * - R9
      - medium

@@ -114,16 +114,17 @@ set. An end marker never blocks an input, because banks may end their queries in
 any order.
 
 The heap's issue stage steers every node with two registered vectors of one bit per
-query, as listed below (section 2.4).
+query, as listed below (section 2.4). Each node registers them again on entry, so
+that the wire from the east column ends at a register.
 
 .. table:: Queue state sent to the merge nodes
 
    ==============  ========================================  ==============================
    Signal          Set while the query's queue holds         Effect in each node
    ==============  ========================================  ==============================
-   ``query_hold``  7 entries or more (QUEUE_DEPTH - 1)       no candidate or end marker of
+   ``query_hold``  6 entries or more (QUEUE_DEPTH - 2)       no candidate or end marker of
                                                              the query is sent
-   ``query_want``  fewer than 3 entries                      the query's candidates go
+   ``query_want``  fewer than 4 entries                      the query's candidates go
                                                              before those of a query that
                                                              is not wanted
    ==============  ========================================  ==============================
@@ -137,9 +138,9 @@ order of candidates is otherwise free, since the heap's result does not depend o
 it, and sending the better head first only lowers the threshold sooner.
 
 The root's output is taken by the issue stage in every cycle, so the root has no
-ready. A query's hold is set at the edge at which its queue reaches seven entries,
-and the candidate that the root picks in the cycle before that edge still enters the
-queue, whose eighth entry is there for it.
+ready. The root sees a hold two cycles after the count that sets it, so a queue of
+six entries can still receive the candidate in the root's output register and the
+ones that the root picks in the next two cycles, which fill its eight entries.
 
 2.4 Heap
 --------
@@ -214,8 +215,8 @@ inserted, the middle step shortens to about 1,160 cycles, and even that gives on
 about 50 scores per cycle.
 
 The bench (run ``workload``) measures accepted scores over the cycles from the first
-offered beat to the last accepted one. The block accepts 45.64 scores per cycle
-(5,609 cycles, seed 1) and misses the goal of 56.
+offered beat to the last accepted one. The block accepts 46.36 scores per cycle
+(5,522 cycles, seed 1) and misses the goal of 56.
 
 3.2 Heap rate
 -------------
@@ -233,19 +234,23 @@ and query B sends worse ones on bank 7, and B must not wait for A. The bench's
    Case            Traffic and measure                  Bound              Measured
    ==============  ===================================  =================  =============
    Two queries     k 127 each, first 254 insertions     0.95 per cycle     0.914, missed
-   Four queries    k 100 each, first 400 insertions     0.95 per cycle     0.969
-   Overtaking      B's first insertion after its first  30 cycles          28 cycles
+   Four queries    k 100 each, first 400 insertions     0.95 per cycle     0.926, missed
+   Overtaking      B's first insertion after its first  32 cycles          31 cycles
                    beat
-   Overtaking      insertions while both queries work   0.95 per cycle     0.988
+   Overtaking      insertions while both queries work   0.95 per cycle     0.985
    ==============  ===================================  =================  =============
 
-The two-query fill falls short because each tile sends its sorted blocks in their
+The overtaking bound is the 22 cycles of a lone insertion from the feeder to
+``bankN_thr``, 8 cycles in which A's queue reaches four entries and stops being
+wanted, and 2 for the want's registers. Both fills fall short because each tile sends its sorted blocks in their
 order of arrival, each up to eight candidates of one query, and each node input
 holds two entries. While one query's queue is held, its candidates fill the nodes'
 buffers and the tiles' head blocks, and the other query's candidates reach the root
-only by passing a held head. In that fill a query's candidates stood at the head of
-some tile in 96% of the cycles, while its queue at the heap was empty in a third of
-them. Reaching 0.95 needs deeper reordering in the merge tree or the tiles.
+only by passing a held head. In the two-query fill a query's candidates stood at the
+head of some tile in 96% of the cycles, while its queue at the heap was empty in a
+third of them. The rates also move with the hold's latency: with the hold one
+register nearer the root and set at seven entries, the four-query fill reached
+0.969. Reaching 0.95 in both needs deeper reordering in the merge tree or the tiles.
 
 4. Clocks, modes and resets
 ===========================

@@ -128,8 +128,8 @@ In `signoff/pending`: the views' agreement checks have not yet passed in a
 8.05 mW in the drop analysis where the requirements assume 2 mW.
 
 The function has two known weaknesses. While two queries fill their heaps, the heap
-takes 0.914 insertions per cycle against 0.95 (bench run `single`, specification,
-section 3.2). Each tile sends its sorted blocks in their order of arrival, so while
+takes 0.914 insertions per cycle against 0.95, and 0.926 while four queries fill
+theirs (bench run `single`, specification, section 3.2). Each tile sends its sorted blocks in their order of arrival, so while
 one query's queue at the heap is held, its candidates fill the merge nodes'
 two-entry buffers and the tiles' head blocks, and the other query's reach the heap
 only by passing a held head. An ABORT written after a START has taken effect but
