@@ -2,57 +2,78 @@
 # bank_sets.tcl : feeder register sets and their spans in the strip
 # -----------------------------------------------------------------------------
 
-# The register behind a pin, through buffers and inverters, or an empty string
-proc driving_register {net} {
+# The register behind a pin and the buffers and inverters between them, pin
+# side first and the register last, or an empty list
+proc driving_cells {net} {
     global place_bank_repeaters
+    set cells {}
     for {set depth 0} {$depth < 16} {incr depth} {
-        if {$net eq "NULL"} { return "" }
+        if {$net eq "NULL"} { return {} }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return "" }
+        if {$driver eq "NULL"} { return {} }
         set inst [$driver getInst]
-        if {[$inst findITerm CLK] ne "NULL"} { return $inst }
-        if {![regexp $place_bank_repeaters [[$inst getMaster] getName]]} { return "" }
+        lappend cells $inst
+        if {[$inst findITerm CLK] ne "NULL"} { return $cells }
+        if {![regexp $place_bank_repeaters [[$inst getMaster] getName]]} { return {} }
         set input ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { set input $iterm }
         }
-        if {$input eq ""} { return "" }
+        if {$input eq ""} { return {} }
         set net [$input getNet]
     }
-    return ""
+    return {}
 }
 
 # Registers of each bank by tile, west to east: those that drive the tile's
-# feeder pins or the bank's own ports
+# feeder pins or the bank's own ports, with the buffers and inverters between.
+# Such a repeater that also drives another load was left by the placer beside
+# that load: an inverter behind tile 7's in_valid stood at the strip's west
+# end by the beat counters, 400 um of wire on a 120 ps budget. A repeater on
+# the paths of two banks is held by neither.
 proc bank_sets {block} {
     global place_bank_tile place_bank_pins place_bank_ports
     set sets [dict create]
+    set owners [dict create]
     for {set bank 0} {$bank < 8} {incr bank} {
         set tile [$block findInst [format $place_bank_tile $bank]]
         if {$tile eq "NULL"} {
             error "no tile instance for bank $bank"
         }
-        set members [dict create]
+        set chains {}
         foreach iterm [$tile getITerms] {
             set pin [[$iterm getMTerm] getName]
             set feeder 0
             foreach pattern $place_bank_pins {
                 if {[string match $pattern $pin]} { set feeder 1 }
             }
-            if {!$feeder} continue
-            set register [driving_register [$iterm getNet]]
-            if {$register ne ""} { dict set members $register 1 }
+            if {$feeder} { lappend chains [driving_cells [$iterm getNet]] }
         }
         foreach bterm [$block getBTerms] {
             if {![string match [format $place_bank_ports $bank] [$bterm getName]]} continue
             if {[$bterm getIoType] ne "OUTPUT"} continue
-            set register [driving_register [$bterm getNet]]
-            if {$register ne ""} { dict set members $register 1 }
+            lappend chains [driving_cells [$bterm getNet]]
+        }
+        set members [dict create]
+        foreach chain $chains {
+            foreach inst $chain {
+                dict set members $inst 1
+                dict lappend owners $inst $bank
+            }
         }
         if {![dict size $members]} {
             error "bank $bank has no feeder register"
         }
         dict set sets $bank [list $tile [dict keys $members]]
+    }
+    dict for {bank entry} $sets {
+        lassign $entry tile members
+        set kept {}
+        foreach inst $members {
+            if {[$inst findITerm CLK] eq "NULL" && [llength [lsort -unique [dict get $owners $inst]]] > 1} continue
+            lappend kept $inst
+        }
+        dict set sets $bank [list $tile $kept]
     }
     return $sets
 }

@@ -16,7 +16,7 @@ set shift [expr {[info exists ::env(SHIFT)] ? $::env(SHIFT) : 0}]
 set sets  [bank_sets $block]
 
 set outside 0
-puts [format "%-6s %9s %8s %12s   %s" bank registers outside "worst (um)" "span x (um)"]
+puts [format "%-6s %9s %8s %12s   %s" bank cells outside "worst (um)" "span x (um)"]
 dict for {bank entry} $sets {
     set tile [lindex [dict get $sets [expr {($bank + $shift) % 8}]] 0]
     lassign [bank_span $block $tile] x_min y_min x_max y_max
@@ -30,7 +30,7 @@ dict for {bank entry} $sets {
             incr count
             set worst [expr {max($worst, $distance)}]
             if {$count <= 5} {
-                puts [format "  bank %d register %s lies %.3f um outside its span" $bank [$inst getName] [expr {double($distance) / $dbu}]]
+                puts [format "  bank %d cell %s lies %.3f um outside its span" $bank [$inst getName] [expr {double($distance) / $dbu}]]
             }
         }
     }
