@@ -284,9 +284,9 @@ module tks_tb;
   logic [1:0]             nocredit_tag;
   logic                   nocredit_last;
   logic [7:0]             direct_request   [8];
-  logic [127:0]           direct_score;
-  logic [1:0]             direct_tag;
-  logic                   direct_last;
+  logic [127:0]           direct_score     [8];
+  logic [1:0]             direct_tag       [8];
+  logic                   direct_last      [8];
 
   logic [3:0]             bank_busy        [8];
   logic [3:0][17:0]       bank_rows_sent   [8];
@@ -325,9 +325,9 @@ module tks_tb;
       .nocredit_tag     (nocredit_tag),
       .nocredit_last    (nocredit_last),
       .direct_request   (direct_request[b]),
-      .direct_score     (direct_score),
-      .direct_tag       (direct_tag),
-      .direct_last      (direct_last),
+      .direct_score     (direct_score[b]),
+      .direct_tag       (direct_tag[b]),
+      .direct_last      (direct_last[b]),
       .busy             (bank_busy[b]),
       .rows_sent        (bank_rows_sent[b]),
       .credits          (bank_credits[b]),
@@ -1231,9 +1231,9 @@ module tks_tb;
   // ---------------------------------------------------------------------------
 
   task automatic send_direct(int bank, logic [127:0] beat, int tag, logic last_flag);
-    direct_score = beat;
-    direct_tag = 2'(tag);
-    direct_last = last_flag;
+    direct_score[bank] = beat;
+    direct_tag[bank] = 2'(tag);
+    direct_last[bank] = last_flag;
     direct_request[bank] = direct_request[bank] + 1;
     direct_tally++;
   endtask
@@ -1446,6 +1446,12 @@ module tks_tb;
     measure_fill(2, 2);
     measure_fill(4, 4);
     measure_overtake(8, 9);
+
+    // order and passing at the merge nodes
+    check_merge_order(2);
+    for (int bank = 0; bank < 8; bank++) begin
+      check_held_pass(2, 3, bank, bank ^ 1);
+    end
     finish_run(cycle);
   endtask
 
@@ -1609,6 +1615,151 @@ module tks_tb;
     if (rate < 0.95) begin
       report($sformatf("two queries inserted at %0.3f per cycle, below 0.95", rate));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Order at the merge nodes
+  // ---------------------------------------------------------------------------
+
+  // Update of a tag to a value, at or after an edge
+  task automatic wait_update(int tag, logic [15:0] value, int from_edge, int limit,
+                             output int update_edge);
+    update_edge = NEVER;
+    for (int waited = 0; waited < limit && update_edge == NEVER; waited++) begin
+      if (thr_last[tag] == value && update_cycle[tag] >= from_edge) begin
+        update_edge = update_cycle[tag];
+      end else begin
+        step(1);
+      end
+    end
+  endtask
+
+  function automatic int updates_logged(int tag, int until_cycle);
+    int total;
+    total = 0;
+    foreach (log_cycle[i]) begin
+      if (int'(log_tag[i]) == tag && log_cycle[i] <= until_cycle) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // Two candidates of a query of k = 1 meet at one merge node in the same
+  // cycle, both wanted and both better than the root, with the better one on
+  // each input in turn. Sent first, the better one alone writes the root and
+  // the other is dropped at the heap without an update. Sent the other way,
+  // the pair writes the root twice.
+  task automatic check_merge_order(int tag);
+    int          node_banks [7][2];
+    logic [15:0] root;
+    logic [15:0] better;
+    logic [15:0] worse;
+    int          taken_edge;
+    int          update_edge;
+    int          updates;
+    int          pairs_checked;
+
+    // four leaves, two middle nodes and the root
+    node_banks = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{1, 2}, '{5, 6}, '{3, 4}};
+
+    reg_write(q_k(tag), 32'd1);
+    starts_taken++;
+    command(tag, CMD_START);
+    wait_running(tag);
+    root = 16'h8000;
+    insert_root(tag, root, taken_edge, update_edge);
+
+    // one live lane a beat, since the root is below 0xFFFF
+    pairs_checked = 0;
+    foreach (node_banks[node]) begin
+      for (int side = 0; side < 2; side++) begin
+        better = root - 16'h0100;
+        worse = better + 16'h0080;
+        wait_credits();
+        start_log();
+        send_direct(node_banks[node][side], {{7{16'hFFFF}}, better}, tag, 1'b0);
+        send_direct(node_banks[node][1 - side], {{7{16'hFFFF}}, worse}, tag, 1'b0);
+        taken_edge = cycle + 1;
+        wait_update(tag, better, taken_edge, 300, update_edge);
+        step(8);
+        logging = 1'b0;
+        updates = updates_logged(tag, NEVER);
+        if (update_edge == NEVER || updates != 1) begin
+          report($sformatf("banks %0d and %0d, %h on bank %0d and %h: %0d threshold updates",
+                           node_banks[node][0], node_banks[node][1], better,
+                           node_banks[node][side], worse, updates));
+        end else begin
+          pairs_checked++;
+        end
+        root = better;
+      end
+    end
+    $display("merge order: %0d of 14 pairs of candidates gave one threshold update each",
+             pairs_checked);
+
+    command(tag, CMD_ABORT);
+    end_aborted(tag);
+  endtask
+
+  // The held query, k = 127, floods one input of a leaf node with 14 beats.
+  // The bank of the other input sends it one beat whose seven best lanes beat
+  // the flood and whose worst does not, so the seven leave first and the worst
+  // then waits at the head of its input until the flood ends. Its 120
+  // candidates leave the root empty, so every lane stays live. The passing
+  // query's beat, k = 1, follows once the held query's heap queue sets and
+  // clears its hold in turn, and its best candidate must pass the held head.
+  // The bound is the 22 cycles of a lone insertion and one turn of the hold,
+  // 5 cycles clear and 5 set. The candidate waits behind the head until the
+  // hold is set and then in the leaf's output register until it clears,
+  // because the middle node's input is full of the held query's candidates.
+  localparam int PASS_DELAY = 24;
+  localparam int PASS_BOUND = 22 + 5 + 5;
+
+  task automatic check_held_pass(int held_tag, int passing_tag, int bank, int flood_bank);
+    int first_update;
+    int held_before;
+    int latency;
+
+    reg_write(q_k(held_tag), 32'd127);
+    reg_write(q_k(passing_tag), 32'd1);
+    starts_taken += 2;
+    command(held_tag, CMD_START);
+    command(passing_tag, CMD_START);
+    wait_running(held_tag);
+    wait_running(passing_tag);
+    wait_credits();
+    start_log();
+
+    fork
+      for (int beat = 0; beat < CREDITS; beat++) begin
+        send_direct(flood_bank, {8{16'h4000 + 16'(16 * beat)}}, held_tag, 1'b0);
+        step(1);
+      end
+      begin
+        send_direct(bank, {16'hF000, 16'h0106, 16'h0105, 16'h0104, 16'h0103, 16'h0102,
+                           16'h0101, 16'h0100}, held_tag, 1'b0);
+        step(PASS_DELAY);
+        send_direct(bank, {8{16'h2000}}, passing_tag, 1'b0);
+      end
+    join
+
+    wait_update(passing_tag, 16'h2000, 0, 400, first_update);
+    logging = 1'b0;
+    latency = (first_update == NEVER) ? NEVER : first_update - first_beat[passing_tag];
+    held_before = updates_logged(held_tag, first_update);
+    $display("held pass on bank %0d: tag %0d inserted %0d cycles after its beat (bound %0d), %s",
+             bank, passing_tag, latency, PASS_BOUND,
+             $sformatf("after %0d insertions of tag %0d", held_before, held_tag));
+    if (latency > PASS_BOUND) begin
+      report($sformatf("bank %0d: first insertion of tag %0d came %0d cycles after its beat",
+                       bank, passing_tag, latency));
+    end
+
+    command(held_tag, CMD_ABORT);
+    command(passing_tag, CMD_ABORT);
+    end_aborted(held_tag);
+    end_aborted(passing_tag);
   endtask
 
   task automatic run_lastfilter();
@@ -2222,9 +2373,6 @@ module tks_tb;
     band_lanes = '0;
     nocredit_tag = '0;
     nocredit_last = 1'b0;
-    direct_score = '0;
-    direct_tag = '0;
-    direct_last = 1'b0;
     direct_tally = 0;
     starts_taken = 0;
     updates_since_reset = 0;
@@ -2237,6 +2385,9 @@ module tks_tb;
     for (int b = 0; b < 8; b++) begin
       nocredit_request[b] = '0;
       direct_request[b] = '0;
+      direct_score[b] = '0;
+      direct_tag[b] = '0;
+      direct_last[b] = 1'b0;
     end
 
     #(0.1);
