@@ -238,6 +238,10 @@ and query B sends worse ones on bank 7, and B must not wait for A. The bench's
    Overtaking      B's first insertion after its first  32 cycles          31 cycles
                    beat
    Overtaking      insertions while both queries work   0.95 per cycle     0.985
+   Merge order     two wanted candidates at each node,  one update a pair  14 of 14
+                   k 1: the better must go first
+   Held pass       another query's beat behind a held   32 cycles          30 cycles on
+                   head at a leaf, to its first update                     every bank
    ==============  ===================================  =================  =============
 
 The overtaking bound is the 22 cycles of a lone insertion from the feeder to
