@@ -580,16 +580,11 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # ---------------------------------------------------------------- feeder insertion
-# The feeder branch is brought to feeder_clock_lead ps ahead of the registers'
-# mean arrival last, once the delays ahead of the tile branch, the register
-# tree and cfg_clk are in. The timing ECO holds the strip's leaves there too.
-# Brought to the mean, the strip's bank inputs needed most of 7,371 hold
-# buffers and the strip could not legalize them (DPL-0036, first build of
-# run P16).
-set feeder_clock_lead 20.0
+# The feeder branch is brought to the registers' mean arrival last, once the
+# delays ahead of the tile branch, the register tree and cfg_clk are in.
 proc feeder_offset {} {
-    global core_registers feeder_registers feeder_clock_lead
-    expr {[clock_arrival $core_registers SS] - [clock_arrival $feeder_registers SS] - $feeder_clock_lead}
+    global core_registers feeder_registers
+    expr {[clock_arrival $core_registers SS] - [clock_arrival $feeder_registers SS]}
 }
 set delay_buffer $clock_delay_buffer
 set feeder_head  [list core_clk_feeder_root/A]
@@ -602,7 +597,7 @@ for {set round 0} {$round < 2} {incr round} {
 
 # Then each early leaf of the strip gets delay of its own (feeder_leaves.tcl)
 source flow/feeder_leaves.tcl
-set feeder_leaf_buffers [balance_feeder_leaves $build/reports/10_feeder_leaves.rpt 1 $feeder_clock_lead]
+set feeder_leaf_buffers [balance_feeder_leaves $build/reports/10_feeder_leaves.rpt 1]
 detailed_placement
 estimate_parasitics -placement
 
@@ -627,7 +622,7 @@ puts $file [format "%-40s %10d" "register root delay buffers" [llength [get_cell
 puts $file [format "%-40s %10d" "cfg_clk root delay buffers" [llength [get_cells -quiet cfg_clk_root_delay_*]]]
 puts $file [format "%-40s %10d" "feeder leaves on the strip's branch" [dict size $feeder_leaves]]
 puts $file [format "%-40s %10d" "tree buffers removed" $removed]
-puts $file [format "%-40s %10.1f ps" "feeder registers before mean, SS" [expr {$feeder_before + $feeder_clock_lead}]]
+puts $file [format "%-40s %10.1f ps" "feeder registers before mean, SS" $feeder_before]
 puts $file [format "%-40s %10d" "feeder branch delay buffers" [llength [get_cells -quiet core_clk_feeder_delay_*]]]
 puts $file [format "%-40s %10d" "feeder leaf delay buffers" $feeder_leaf_buffers]
 foreach corner $corners {
@@ -660,9 +655,7 @@ unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalization
-# The hold buffers crowd the strip, whose rows end at the tiles, so a cell may
-# move four times the default distance along it.
-detailed_placement -max_displacement {2000 100}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
