@@ -980,7 +980,7 @@ module tks_tb;
   endtask
 
   // Queries of one group start together and run side by side
-  task automatic run_group(int first, int total);
+  task automatic start_group(int first, int total);
     for (int q = first; q < first + total; q++) begin
       reg_write(q_k(query_tag(q)), 32'(field(q, FIELD_K)));
     end
@@ -990,6 +990,10 @@ module tks_tb;
     for (int q = first; q < first + total; q++) begin
       wait_running(query_tag(q));
     end
+  endtask
+
+  task automatic run_group(int first, int total);
+    start_group(first, total);
     for (int q = first; q < first + total; q++) begin
       launch(q);
     end
@@ -1380,15 +1384,7 @@ module tks_tb;
   task automatic run_workload();
     real rate;
     mix_random = 1'b1;
-    for (int q = 0; q < 4; q++) begin
-      reg_write(q_k(query_tag(q)), 32'(field(q, FIELD_K)));
-    end
-    for (int q = 0; q < 4; q++) begin
-      issue_start(q);
-    end
-    for (int q = 0; q < 4; q++) begin
-      wait_running(query_tag(q));
-    end
+    start_group(0, 4);
     measure = 1'b1;
     for (int q = 0; q < 4; q++) begin
       launch(q);
@@ -1470,15 +1466,7 @@ module tks_tb;
   endtask
 
   task automatic start_together(int first, int total);
-    for (int q = first; q < first + total; q++) begin
-      reg_write(q_k(query_tag(q)), 32'(field(q, FIELD_K)));
-    end
-    for (int q = first; q < first + total; q++) begin
-      issue_start(q);
-    end
-    for (int q = first; q < first + total; q++) begin
-      wait_running(query_tag(q));
-    end
+    start_group(first, total);
     start_log();
   endtask
 
