@@ -473,8 +473,13 @@ below, each with its latest figure and the run that made it.
    ======================  ================================================  ============  ==========
    Item                    Figure                                            Run           Limit
    ======================  ================================================  ============  ==========
-   Release 1.1 sign-off    top not signed off: routed at -64.0 ps setup,     P15c
-                           its last ECO stopped on routing violations
+   Release 1.1 sign-off    tile signed off with the changed bench; top not   P16t, P16b
+                           routed with the mended RTL: its first global
+                           route overflowed (316,301 units)
+   Sustained acceptance    46.36 scores per cycle on the workload as         bench         56
+                           written (specification, section 3.1)
+   Heap fills              0.914 (two queries) and 0.926 (four queries)      bench         0.95
+                           insertions per cycle
    Views against flat      within 3.2 ps (tile) and 4.1 ps (top) on          P14m          5 ps
                            release 1.0's databases, not yet run on the
                            rebuilt design

@@ -107,6 +107,12 @@ extracted. Empty cells were not measured.
    P15f  tks_top   last ECO, stop                                         850            ``p15_closure.rst``
    P15x  tks_top   global route, 1st   -823.4  -48.85  -46.4                             ``p15_closure.rst``
    P15r  tks_top   Vt recovery         -64.0           -11.7              0              ``p15_closure.rst``
+   P16a  tks_top   detailed placement  -146.7  -13.07  +18.2                             ``p16_closure.rst``
+   P16a  tks_top   clock tree, stop    -278.1                   DPL-0036                 ``p16_closure.rst``
+   P16b  tks_top   detailed placement  -24.3   -1.72   +16.3                             ``p16_closure.rst``
+   P16b  tks_top   clock tree          -30.7                                             ``p16_closure.rst``
+   P16b  tks_top   global route, stop                           316,301                  ``p16_closure.rst``
+   P16t  tks_tile  sign-off (PASS)     +19.2   0.0     +5.4               0    1,856     ``p16_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -139,6 +145,12 @@ took most of the channels' vertical capacity out of the global route (read at it
 first route before repair). P15r is ``make signoff``
 at the commit of P15c's changes in the checkout of P14a, whose top matched P15c's at
 every stage it reached and which was stopped in its timing ECO.
+P16a and P16b are builds of the top with the mended RTL on a tile built from
+commit ``f3156f7``, whose tile inputs are P14a's; their placement figures are functional, and P16b's clock tree figure is the
+stage's setup repair at its end, in functional mode. P16a's clock tree stage stopped
+in its last legalization and P16b's global route on its first route's overflow.
+P16t is that tile's sign-off with the changed bench at commit ``ef9150b``, run with
+``--record``; its timing figures equal P14a's.
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's

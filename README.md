@@ -22,9 +22,26 @@ records in `runs/p13_closure.rst`. The RTL is frozen (specification, section 10)
 Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on the
 SRAMs' typical-only Liberty and are estimates.
 
-The checkout holds the rebuild towards release 1.1, which has not signed off yet
-(second table, records `runs/p14_closure.rst` and `runs/p15_closure.rst`). It changes both levels from synthesis
-or the power grid on:
+The checkout holds release 1.1, which has not signed off yet (second table, records
+`runs/p14_closure.rst`, `runs/p15_closure.rst` and `runs/p16_closure.rst`). It
+mends two defects of the top's RTL (specification, section 10), which change the
+function:
+
+- A START or ABORT that the register file accepts at the cfg edge where the cfg
+  reset takes effect, and answers OKAY, acts (interface, section 5.3). Release 1.0
+  lost it.
+- The heap's issue stage steers the merge tree by its queues' state: a node sends
+  no candidate of a query whose eight-entry queue is nearly full, lets a candidate
+  of another query pass such a head, and sends first the candidates of a query
+  whose queue runs low (specification, section 2.3). Release 1.0 took the merged
+  stream with one ready for all four queues, so a full queue stopped every query.
+  Two and four heaps now fill at 0.914 and 0.926 insertions per cycle (release 1.0:
+  0.711 and 0.755), still below the 0.95 of specification section 3.2.
+
+The bench's `workload` run sends the sustained workload as the requirement states
+it (1,000 beats of each of four queries on every bank), on which the block misses
+the goal of 56 scores per cycle (specification, section 3.1). Release 1.1 also
+changes both levels from synthesis or the power grid on:
 
 - Timing views of both levels give each check as a table over the clock-pin and
   data-pin transitions, with the SDC's derates, and each clock-to-output as
@@ -47,25 +64,30 @@ or the power grid on:
 - The top is placed routability-driven, and its clock tree stage splits any branch
   net of the tree builder whose loads spread over more than 100 um, giving the far
   half a copy of the driver at its centroid.
+- The bank sets take the buffers and inverters between the feeder registers and
+  the tile pins too, and the timing ECO gives new guides only to the nets that it
+  changes, in an incremental global route, and keeps the guides of every other net.
 
-What release 1.1 has reached, from commits `9e190c0` (run P14a, whose tile stages
-ran from `403c17c` with the same inputs) and `e9d6827` (runs P15c and P15r): the tile,
-built by `make signoff` from a clean checkout (run P14a, resumed in the same checkout
-after its views' folder was added to the flow), signs off with `SIGNOFF PASS tks_tile`
-(25 passed), and its scan flush and reset X checks pass with their failing cases.
-The top of release 1.1 does not sign off yet. Run P14b routed it at -290.9 ps of
-setup and -120.3 ps of hold at SS, after a first global route that needed 29 of its
-30 congestion iterations and a clock branch that joined leaves of the merge band and
-the east column on one net. With the top placed routability-driven and such branch
-nets split in two by the clock tree stage (commit `e9d6827`, record
-`runs/p15_closure.rst`), its global route ends at -21.7 ps of setup and -18.8 ps of
-hold with no slew or capacitance miss, and it routes with no DRC at -64.0 ps of setup
-and -11.7 ps of hold (run P15c; `make signoff` at that commit, run P15r, came out the
-same at every stage it reached). The timing ECO's reroute then detours the merge
-root's nets into the cand registers down a channel between the tiles (-177.3 ps), and
-the last ECO's detailed route stops on 907 violations in that channel and the band
-over tile 7, so the rebuilt top has no final database. The SRAM clock plan is
-not built (below).
+What release 1.1 has reached. The tile, whose RTL and flow are release 1.1's
+unchanged, signs off with `SIGNOFF PASS tks_tile` with the changed bench (run
+P16t: the tile built from commit `f3156f7`, signed off with `--record` at
+`ef9150b`, with the timing figures of P14a, the `make signoff` from a clean checkout
+at `9e190c0`), and its scan flush and reset X checks
+pass with their failing cases (P14a). The top of release 1.1 does not sign off. On
+release 1.0's RTL its best build routes with no DRC at -64.0 ps of setup and -11.7 ps
+of hold (run P15c, commit `e9d6827`), and then its timing ECO's full reroute and
+its last ECO's detailed route fail (record `runs/p15_closure.rst`). With the mended
+RTL it has no routed database: the first build stopped in the clock tree stage,
+whose hold repair put 7,371 buffers in and whose legalization then failed on 804
+cells in the feeder strip (run P16a, DPL-0036), and the second build, with a wider
+legalization, scattered the strip's cells (HPWL +28%) and its first global route
+stopped on 316,301 units of overflow (run P16b, record `runs/p16_closure.rst`).
+The timing ECO with its incremental guides has therefore not run. The SRAM clock
+plan is not built (below).
+
+The figures of release 1.0 are listed below. Its bench figures come from release
+1.0's own bench, except the sustained acceptance, which is measured on release
+1.0's RTL with the bench that sends the workload as the requirement states it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,12 +123,12 @@ The figures that release 1.1 has reached are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 25 passed | run P14a |
+| Tile sign-off | SIGNOFF PASS | PASS, with the changed bench | run P16t (P14a: PASS, 25 passed) |
 | Tile setup, routed | met at SS | +19.2 ps (SS), +255.5 ps (TT), +328.3 ps (FF) | run P14a |
 | Tile hold, routed | met | +5.4 ps (FF), +14.1 ps (TT), +23.8 ps (SS) | run P14a |
 | Tile static IR drop | 1.0% | 0.22% (VDD), 0.20% (VSS) | run P14a |
 | Tile port register skew | stated | 16.7 ps | run P14a |
-| Tile power, sustained workload | | 1.167 mW (1.094 mW in release 1.0) | run P14a |
+| Tile power, sustained workload | | 1.683 mW on the workload as written (P14a: 1.167 mW on the eight-fold one; release 1.0: 1.094 mW) | run P16t |
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.1% SLVT, 32.0% RVT | run P14s, whose tile is P14a's |
 | Tile scan chains | 1,500 flip-flops or fewer | 898, 896, 897 | run P14a |
 | Spare cells | stated | tile 88 in 8 groups, top 308 in 28 | runs P14a, P14b |
@@ -116,16 +138,24 @@ The figures that release 1.1 has reached are listed below.
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
-| Top sign-off | SIGNOFF PASS | not reached: the last ECO's detailed route stopped on 907 violations | run P15c |
+| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b) | runs P15c, P16a, P16b |
+| Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.36 | bench run `workload` on the mended RTL |
+| Heap fills, two and four queries | 0.95 insertions per cycle | missed: 0.914 and 0.926 | bench run `single` on the mended RTL |
+| Follower behind a leader | its first insertion unhindered | 31 cycles after its first beat (bound 32; release 1.0: 4,816) | bench run `single` |
+| Command at the cfg reset's edge | a write answered OKAY acts | every phase passes | bench run `cfg_reset` |
+| Line and branch coverage, mutants | 90%; 85% and 70% | pass, both (survivors 24, 28 and 31 at the top; 28 and 31 then caught by the merge-order and held-pass checks) | sign-off `coverage` and `mutants` of the top on the mended RTL |
 
-Open: release 1.1 is not signed off, as above. Its SRAM clock plan is not built: a
+Open: release 1.1 is not signed off, as above, and its top has no routed
+database with the mended RTL. Its SRAM clock plan is not built: a
 plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
 and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
 east column's branch of the tree holds no point earlier than the leaves already used
 (L4/0's read clock, which launches release 1.0's worst path, stayed 27 ps late).
-In `signoff/pending`: the views' agreement checks have not yet passed in a
-`make signoff` of the rebuilt design, and the locked limits load each SRAM with
-8.05 mW in the drop analysis where the requirements assume 2 mW.
+In `signoff/pending`: the sustained acceptance (46.36 against 56) and the two heap
+fills (0.914 and 0.926 against 0.95) as goals of the top's sign-off, the views'
+agreement checks, which have not yet passed in a `make signoff` of the rebuilt
+design, and the locked limits' load of 8.05 mW for each SRAM in the drop analysis,
+where the requirements assume 2 mW.
 
 The function has two known weaknesses. While two queries fill their heaps, the heap
 takes 0.914 insertions per cycle against 0.95, and 0.926 while four queries fill
