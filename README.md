@@ -93,6 +93,8 @@ The figures of release 1.0 are listed below. Its bench figures come from release
 |---|---|---|---|
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload (k of 100, four queries of 8,000 beats, 1,000 on every bank, 256,000 scores) | missed: 43.57, since one insertion per cycle limits it to about 45 (specification, section 3.1); 60.58 on eight times that workload (8,000 beats of each query on every bank) | bench run `workload` at commit `45c3e61` on release 1.0's RTL; the eight-fold workload in P13b |
 | Heap rate, one query alone | one insertion per two cycles | 0.500 per cycle | bench run `single`, P13b |
+| Heap fills, two and four queries | 0.95 insertions per cycle | missed: 0.711 and 0.755; a follower behind a leader waited 4,816 cycles | bench run `single` at commit `1d33475` on release 1.0's RTL |
+| Command at the cfg reset's edge | a write answered OKAY acts | missed: a START or ABORT accepted at the edge where the cfg reset takes effect is answered OKAY and lost | bench run `cfg_reset` at commit `f62710a` on release 1.0's RTL |
 | Line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, both levels, P13b |
 | Mutants caught | 85% and 70% | 96.7% and 100% (top), 100% and 100% (tile) | sign-off `mutants`, P13b |
 | Tile sign-off | SIGNOFF PASS | PASS, 25 passed | run P13b (`make signoff` from a clean checkout; the tile is byte for byte that of P10c and P11e) |
