@@ -143,11 +143,17 @@ stopped the stage:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 P15c's first route had used 27 iterations for 425,847 um. The strip's lead and the
-wider legalization were both taken out of the flow again: an earlier strip
-shortens the hold at the tile inputs that it launches into, which the count of hold
-buffers (7,371 aimed at the mean in P16a, 10,743 aimed 20 ps ahead) agrees with,
-and the wider window turned a failed legalization into a scattered placement. The
-bank sets' repeaters stay.
+wider legalization were both taken out of the flow again. The wider window turned
+a failed legalization into a scattered placement. The lead did not reach its aim,
+since the strip's leaf delays overshot the target by 27.7 ps, and the build gave
+no sign that it lowered the count: the strip alone held 4,255 hold buffers, and
+the count of P16a's strip was not read. Read after the revert, on P16b's clock tree
+database, 3,604 of the strip's hold buffers sit on the bank score inputs ahead of
+the feeder registers, 575 between two registers of the strip and 76 on the other
+bank inputs, and none on the feeder registers' paths into the tiles, whose hold
+kept 53 ps at FF in run P10b (as the timing ECO's comment gives it). The revert was therefore
+made on a reading that this count does not support. The bank sets' repeaters
+stay.
 
 Tile sign-off (P16t)
 ====================
@@ -164,11 +170,11 @@ Where the top stands
 The top of release 1.1 with the mended RTL has no routed database. Both builds of
 P16 fail in or after the clock tree stage on the feeder strip: its hold buffers do
 not fit between the tiles' south edge and the core's edge. What the next build
-needs is fewer hold buffers there. Which paths take them was read only in part:
-followed to their ends on P16b's clock tree database, the strip's hold buffers
-end at 1,033 register data pins, 575 scan inputs and 2,645 other buffers, and the
-paths behind those buffers were not traced. The timing ECO with its incremental
-guides was reached by neither build. The tile's RTL and flow are unchanged. It was built at commit ``f3156f7``, and its
+needs is fewer hold buffers there, and the count above points at the bank inputs:
+the strip's registers brought ahead of the mean in the clock tree stage, as the
+timing ECO brings them 20 ps ahead, with leaf delays that stop at their target
+rather than past it. The timing ECO with its incremental guides was reached by
+neither build. The tile's RTL and flow are unchanged. It was built at commit ``f3156f7``, and its
 sign-off with the changed bench (run P16t) gives P14a's timing figures.
 
 What was not run: the timing ECO with incremental guides, the last ECO, the top's
