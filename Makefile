@@ -362,7 +362,7 @@ top-tile-latency:
 
 top-cts: top-place top-tile-latency
 	$(STAGE) $(TOP)/10_cts.stamp --log $(TOP)/logs/10_cts.log \
-	    --inputs $(TOP)/9_place.odb $(TOP)/tile_latency.tcl flow/cts_top.tcl flow/feeder_leaves.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/9_place.odb $(TOP)/tile_latency.tcl flow/cts_top.tcl flow/feeder_leaves.tcl flow/hold_repair.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/10_cts.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/cts_top.tcl
 
@@ -388,7 +388,7 @@ top-final: top-route
 # extraction; only nets whose pins change are routed again
 top-eco: top-vt
 	$(STAGE) $(TOP)/15_eco.stamp --log $(TOP)/logs/15_eco.log \
-	    --inputs $(TOP)/14_vt.odb $(TOP)/13_final.spef flow/eco_top.tcl flow/feeder_leaves.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/14_vt.odb $(TOP)/13_final.spef flow/eco_top.tcl flow/feeder_leaves.tcl flow/hold_repair.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/15_eco.odb $(TOP)/reports/15_eco.rpt \
 	    -- $(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco_top.tcl
 

@@ -580,12 +580,55 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # ---------------------------------------------------------------- feeder insertion
-# The feeder branch is brought to the registers' mean arrival last, once the
-# delays ahead of the tile branch, the register tree and cfg_clk are in.
-proc feeder_offset {} {
-    global core_registers feeder_registers
-    expr {[clock_arrival $core_registers SS] - [clock_arrival $feeder_registers SS]}
+# The feeder branch is brought ahead of the registers' mean arrival last,
+# once the delays ahead of the tile branch, the register tree and cfg_clk
+# are in. The strip's bank inputs have -min 0 from the mean, and at FF the
+# 5% derates on the capture and reference clock paths (about 370 ps each)
+# alone asked for some 37 ps of hold there: brought to the mean, the strip
+# took 3,604 hold buffers on the bank score inputs (run P16b). The lead is
+# that of the timing ECO (eco_top.tcl), within the 45.5 ps that port
+# registers may lie off the mean.
+#
+# Most of the strip's registers stand behind the feeders' clock gates, whose
+# leaves get no delay of their own, so the branch is set by them: run P16b
+# set it by the mean of all feeder registers, the leaf delays of the
+# ungated leaves then loaded the bank nets, and the gated leaves came 16 to
+# 33 ps after the target. Here the branch's delay is trimmed, a buffer at
+# its head at a time, after each round of leaf delays.
+set feeder_clock_lead 20.0
+set feeder_gated {}
+foreach pin $feeder_registers {
+    if {![ungated [[sta::sta_to_db_pin $pin] getNet]]} { lappend feeder_gated $pin }
 }
+if {![llength $feeder_gated]} {
+    error "no feeder register stands behind a clock gate"
+}
+proc feeder_offset {} {
+    global core_registers feeder_gated feeder_clock_lead
+    expr {[clock_arrival $core_registers SS] - $feeder_clock_lead - [clock_arrival $feeder_gated SS]}
+}
+
+# The head of a delay chain is taken out, and its load joins the net ahead
+# of it; returns the new head's input pin
+proc remove_delay_head {pins} {
+    set block  [ord::get_db_block]
+    set head   [$block findITerm [lindex $pins 0]]
+    set buffer [$head getInst]
+    set output [[$buffer findITerm Y] getNet]
+    set loads  {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set input [$head getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return [lmap iterm $loads { $iterm getName }]
+}
+
 set delay_buffer $clock_delay_buffer
 set feeder_head  [list core_clk_feeder_root/A]
 set feeder_before [feeder_offset]
@@ -595,11 +638,27 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
 }
 
-# Then each early leaf of the strip gets delay of its own (feeder_leaves.tcl)
+# Then each early leaf of the strip gets delay of its own (feeder_leaves.tcl),
+# and the branch is trimmed to the gated registers again
 source flow/feeder_leaves.tcl
-set feeder_leaf_buffers [balance_feeder_leaves $build/reports/10_feeder_leaves.rpt 1]
-detailed_placement
-estimate_parasitics -placement
+set feeder_trims {}
+set feeder_leaf_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+    incr feeder_leaf_buffers [balance_feeder_leaves $build/reports/10_feeder_leaves.rpt 1 $feeder_clock_lead]
+    detailed_placement
+    estimate_parasitics -placement
+    set offset [feeder_offset]
+    lappend feeder_trims [format "%.1f" $offset]
+    if {$round == 3} break
+    if {$offset < -$clock_delay_step / 2.0 && [string match core_clk_feeder_delay_* [lindex [split [lindex $feeder_head 0] /] 0]]} {
+        set feeder_head [remove_delay_head $feeder_head]
+    } elseif {$offset > $clock_delay_step / 2.0} {
+        set feeder_head [delay_until feeder_offset $feeder_head core_clk_feeder_delay]
+    } else {
+        break
+    }
+    estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- clock report
 set file [open $report a]
@@ -622,11 +681,14 @@ puts $file [format "%-40s %10d" "register root delay buffers" [llength [get_cell
 puts $file [format "%-40s %10d" "cfg_clk root delay buffers" [llength [get_cells -quiet cfg_clk_root_delay_*]]]
 puts $file [format "%-40s %10d" "feeder leaves on the strip's branch" [dict size $feeder_leaves]]
 puts $file [format "%-40s %10d" "tree buffers removed" $removed]
-puts $file [format "%-40s %10.1f ps" "feeder registers before mean, SS" $feeder_before]
+puts $file [format "%-40s %10.1f ps" "gated feeder registers before target, SS" $feeder_before]
+puts $file [format "%-40s %10s" "same, after each round of leaf delays" [join $feeder_trims " "]]
+puts $file [format "%-40s %10d" "gated feeder registers" [llength $feeder_gated]]
 puts $file [format "%-40s %10d" "feeder branch delay buffers" [llength [get_cells -quiet core_clk_feeder_delay_*]]]
 puts $file [format "%-40s %10d" "feeder leaf delay buffers" $feeder_leaf_buffers]
 foreach corner $corners {
     puts $file [format "%-40s %10.1f ps" "feeder registers at $corner" [clock_arrival $feeder_registers $corner]]
+    puts $file [format "%-40s %10.1f ps" "gated feeder registers at $corner" [clock_arrival $feeder_gated $corner]]
 }
 close $file
 
@@ -648,11 +710,12 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
 
-# Hold repair at both corners
+# Hold repair at both corners (hold_repair.tcl)
 # Scan chains run between gated and free branches of the tree, and most hold
 # misses are their direct QN to SI hops, more than the default share of
 # buffers mends.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+source flow/hold_repair.tcl
+repair_hold_in_two_passes $hold_margin $hold_buffer_percent $report
 
 # Legalization
 detailed_placement

@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
 # leaves' inputs from the tiles, so delay goes ahead of the tile branch's
 # root until the two means are within half a delay buffer.
 source flow/feeder_leaves.tcl
+source flow/hold_repair.tcl
 source $build/tile_latency.tcl
 set core_registers {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
@@ -178,7 +179,8 @@ proc remove_surplus_hold_buffers {keep bound} {
             error "hold buffer $name has no output pin Y"
         }
         set slack [get_property $pin slack_min]
-        if {![string is double -strict $slack] || $slack - $bound < $keep} continue
+        set limit [expr {[string match HB* [[[$block findInst $name] getMaster] getName]] ? $::hold_delay_cell_bound : $bound}]
+        if {![string is double -strict $slack] || $slack - $limit < $keep} continue
         remove_buffers [get_cells $name]
         incr removed
     }
@@ -198,7 +200,7 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_in_two_passes $eco_hold_margin $hold_buffer_percent $report
 report_functional $report "After the ECO's repair, extracted parasitics and estimates on new nets"
 
 proc legalize_changed {} {
