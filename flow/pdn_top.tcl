@@ -60,7 +60,27 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# The tile's abstract blocks its M6 only under its own straps and wires, so
+# that the top's signal wires cross the tile row on M6 between them. The
+# top's own M6 straps stay off the tiles, as they did when the tile blocked
+# M6 whole (run P17b's first grid put 158 M6 straps over the tiles): an
+# obstruction over each tile on M6 holds them off while the grid is built,
+# and is taken out after.
+set block [ord::get_db_block]
+set tile_obstructions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[llength $tile_obstructions] != 8} {
+    error "found [llength $tile_obstructions] tiles, expected 8"
+}
 pdngen
+foreach obstruction $tile_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 check_supplies
 

@@ -372,12 +372,21 @@ dict for {clock pins} $checked {
 close $report
 
 # Abstract and netlist
-# Every routing layer up to the level's top signal layer is blocked over the
+# Every routing layer below the level's top signal layer is blocked over the
 # whole block. On M5 the blockage stops short of the pin strips at the south
 # and north edges, where the next level's wires reach the pins from outside.
+# Where the level's supply pins lie on its top signal layer (the tile's M6),
+# that layer is blocked only under the level's own wires on it, which the
+# abstract writer gives shape by shape (unbloated); its supply straps there
+# are the supply pins' shapes. Any other level's top signal layer is blocked
+# whole, as are the others. The tile's M6 carries its straps
+# and 119 um of signal wire on 43 nets (run P17), and the top has no other
+# horizontal layer over the tile row: blocked whole, it left the top's
+# horizontal wires to the 7.56 um strip and the 11.88 um band, and the top's
+# first global route of run P17a ended on 115,999 units of overflow.
 if {$corner eq "SS"} {
     set lef_file $views/$design.lef
-    write_abstract_lef $lef_file
+    write_abstract_lef -bloat_factor 0 $lef_file
 
     set block  [ord::get_db_block]
     set tech   [ord::get_db_tech]
@@ -386,22 +395,49 @@ if {$corner eq "SS"} {
     set width  [expr {double([$die dx]) / $dbu}]
     set height [expr {double([$die dy]) / $dbu}]
     set top    [[$tech findLayer [lindex $route_layers end]] getRoutingLevel]
+    set top_name [lindex $route_layers end]
+    set open_top [expr {[info exists supply_pin_layer] && $supply_pin_layer eq $top_name}]
+
+    # The writer's own obstructions on the top signal layer. Unbloated, they
+    # run to some 17 MB, so the section is cut out by position.
+    set file [open $lef_file]
+    set text [read $file]
+    close $file
+    set start [string first "  OBS\n" $text]
+    set end   [string first "  END\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "$lef_file has no obstructions"
+    }
+    set top_rects {}
+    set layer ""
+    foreach line [split [string range $text $start [expr {$end - 1}]] "\n"] {
+        set line [string trim $line]
+        if {[string match "LAYER *" $line]} {
+            set layer [lindex $line 1]
+        } elseif {$layer eq $top_name && [string match "RECT *" $line]} {
+            lappend top_rects $line
+        }
+    }
+    if {$open_top && ![llength $top_rects]} {
+        error "the abstract writer gave no obstruction on $top_name"
+    }
+
     set obstructions "  OBS\n"
     foreach layer [$tech getLayers] {
         if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} continue
         set name [$layer getName]
+        append obstructions "    LAYER $name ;\n"
+        if {$open_top && $name eq $top_name} {
+            foreach rect $top_rects { append obstructions "      $rect\n" }
+            continue
+        }
         set low  [expr {$name eq "M5" ? $pin_length : 0.0}]
         set high [expr {$height - $low}]
-        append obstructions "    LAYER $name ;\n"
         append obstructions [format "      RECT 0 %.3f %.3f %.3f ;\n" $low $width $high]
     }
     append obstructions "  END\n"
 
-    set file [open $lef_file]
-    set text [read $file]
-    close $file
-    regsub {  OBS\n.*?  END\n} $text {} text
-    set text [string map [list "END $design\n" "${obstructions}END $design\n"] $text]
+    set text [string replace $text $start [expr {$end + 5}] $obstructions]
     set file [open $lef_file w]
     puts -nonewline $file $text
     close $file
