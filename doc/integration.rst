@@ -444,6 +444,12 @@ with the constraints' 5% derates, and limit the transition at the data pins to
 320 ps and at the clock pin to 160 ps. The top
 repairs hold to the views with 2 ps over the 8 ps of hold uncertainty.
 
+The tile's abstract blocks M1 to M5 over the whole tile, M5 short of the pin strips
+at the south and north edges, and M6 only under the tile's own M6 shapes: its
+supply straps and the few signal wires on M6, 86 rectangles, 72 of them the straps
+(the straps are also its supply pins). A parent may route on M6 between the straps
+and on M7. The tile's timing views count no coupling to a parent's wires over it.
+
 The tile of run P10c meets these budgets with +30.3 ps of setup at SS and +7.8 ps of
 hold at FF, which is under the 10 ps of hold that the flow of the tile aims at. Its
 clock insertion is 235.0 ps at SS and 135.9 ps at FF, as the top's flow read it from

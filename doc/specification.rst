@@ -358,7 +358,11 @@ pin-order file of the project gives the exact order, and the floorplan reads it.
 ----------
 
 Tiles route on M1 to M6, with supply pins on M6. The top routes signals on M1 to
-M7, and M7 crosses the tiles. M8 and M9 carry power only.
+M7, and M7 crosses the tiles. M8 and M9 carry power only. The tile's abstract blocks
+M1 to M5 over the whole tile and M6 only under the tile's own M6 shapes (its supply
+straps and 119 um of signal wire), so that the top's horizontal wires cross the tile
+row on M6 between the straps; the top's own M6 straps stay off the tiles. The tile's
+timing views do not count the coupling of those wires to the tile's M5 and M6 wires.
 
 5.4 Spare cells
 ---------------

@@ -113,6 +113,11 @@ extracted. Empty cells were not measured.
    P16b  tks_top   clock tree          -30.7                                             ``p16_closure.rst``
    P16b  tks_top   global route, stop                           316,301                  ``p16_closure.rst``
    P16t  tks_tile  sign-off (PASS)     +19.2   0.0     +5.4               0    1,856     ``p16_closure.rst``
+   P17a  tks_top   clock tree          -13.8                                             ``p17_closure.rst``
+   P17a  tks_top   global route, stop                           115,999                  ``p17_closure.rst``
+   P17b  tks_top   detailed placement  -40.8                                             ``p17_closure.rst``
+   P17b  tks_top   clock tree          -55.8                                             ``p17_closure.rst``
+   P17b  tks_top   global route, stop                           24,413                   ``p17_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -151,6 +156,12 @@ stage's setup repair at its end, in functional mode. P16a's clock tree stage sto
 in its last legalization and P16b's global route on its first route's overflow.
 P16t is that tile's sign-off with the changed bench at commit ``ef9150b``, run with
 ``--record``; its timing figures equal P14a's.
+P17a is the clock tree stage and first global route of the top from P16b's placement,
+with the strip's lead set by its gated registers and the hold repair on the kit's
+delay cells; P17b is the top built again from its floorplan on the tile's views
+with M6 open between the tile's straps. Both clock tree figures are the stages'
+setup repair at their end, in functional mode, and both global routes stopped on
+their first route's overflow (GRT-0116).
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's

@@ -82,8 +82,17 @@ whose hold repair put 7,371 buffers in and whose legalization then failed on 804
 cells in the feeder strip (run P16a, DPL-0036), and the second build, with a wider
 legalization, scattered the strip's cells (HPWL +28%) and its first global route
 stopped on 316,301 units of overflow (run P16b, record `runs/p16_closure.rst`).
-The timing ECO with its incremental guides has therefore not run. The SRAM clock
-plan is not built (below).
+Run P17 (record `runs/p17_closure.rst`, commits `0230232` and `4330223`) brought
+the strip's hold cells from 4,255 to 1,412 by leading the strip's gated registers
+20 ps ahead of the mean and repairing hold with the kit's HB4xp67 delay cells
+(4,523 hold cells in all, against 10,743), and opened the tile's M6 between its
+straps to the top's horizontal wires, since the tile blocked M6 whole and M7 is
+vertical. The top's first global route still stopped: on 115,999 units of
+overflow with M6 blocked (P17a) and on 24,413 with it open (P17b), along the
+strip and the tiles' south pins, where the placer leaves heap logic (the design
+stands at 62.2% of the free core; the mended merge nodes doubled the merge
+tree). The timing ECO with its incremental guides has therefore not run. The SRAM
+clock plan is not built (below).
 
 The figures of release 1.0 are listed below. Its bench figures come from release
 1.0's own bench, except the sustained acceptance, which is measured on release
@@ -140,7 +149,8 @@ The figures that release 1.1 has reached are listed below.
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
-| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b) | runs P15c, P16a, P16b |
+| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413) | runs P15c, P16a, P16b, P17a, P17b |
+| Top hold cells, clock tree stage | fit the strip | 4,468 (4,458 HB4xp67_R), 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P17a, P17b |
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.36 | bench run `workload` on the mended RTL |
 | Heap fills, two and four queries | 0.95 insertions per cycle | missed: 0.914 and 0.926 | bench run `single` on the mended RTL |
 | Follower behind a leader | its first insertion unhindered | 31 cycles after its first beat (bound 32; release 1.0: 4,816) | bench run `single` |
@@ -148,7 +158,9 @@ The figures that release 1.1 has reached are listed below.
 | Line and branch coverage, mutants | 90%; 85% and 70% | pass, both (survivors 24, 28 and 31 at the top; 28 and 31 then caught by the merge-order and held-pass checks) | sign-off `coverage` and `mutants` of the top on the mended RTL |
 
 Open: release 1.1 is not signed off, as above, and its top has no routed
-database with the mended RTL. Its SRAM clock plan is not built: a
+database with the mended RTL. The next build needs the heap's cells kept out of
+the strip, or fewer cells in the merge nodes, before its clock tree and global
+route (record of P17). Its SRAM clock plan is not built: a
 plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
 and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
 east column's branch of the tree holds no point earlier than the leaves already used
@@ -170,7 +182,11 @@ core reset, because the bank fabric begins a query's beats only once it has read
 RUNNING (integration notes, section 3.2), so no bank sends the last beat that ends
 the query.
 
-Known weaknesses: the relay's reset value of query 3's run flag is a surviving
+Known weaknesses: the hold repair frees the kit's RVT HB delay cells, which the
+platform bars with every `*xp*` cell, and no routed database has yet carried them
+through detailed routing or sign-off; the top's wires over the tiles on M6 and M7
+couple to the tiles' own wires, which neither the tile's views nor the top's
+extraction count; the relay's reset value of query 3's run flag is a surviving
 mutant, which the bench cannot reach from the ports (the flag is set for one cycle in
 which no credit is free); the bench's latency checks of the threshold relay look
 inside the design and run only in builds with `INTERNAL_PROBES`, which the sign-off
