@@ -200,8 +200,11 @@ clock tree and global route are run again.
 
 What was not run: detailed routing, extraction, the timing ECO with its
 incremental guides and the two-pass hold repair, the last ECO, the top's sign-off,
-flat timing, the views' agreement checks and the hand-off views, all on a top that
+flat timing, the views' agreement checks and the top's hand-off views, all on a top that
 reached no routed database. The tile was not built again: its databases and views
 are P16t's, and only its LEF's obstructions on M6 changed. The tile's sign-off
-configuration names no LEF of its views, so P16t stands; the top's sign-off reads the tile's LEF, and no
-top sign-off ran on it.
+configuration names no LEF of its views, so P16t stands. The read-back check of
+the hand-off views (``flow/handoff_check_views.tcl``, run by hand on the new views)
+passed: the LEF and the views at SS, TT and FF link, with 219 signal pins, supply
+pins on M6 and an obstruction on every layer up to M6. The top's sign-off reads the
+tile's LEF, and no top sign-off ran on it.
