@@ -51,6 +51,10 @@ foreach inst [$block getInsts] {
 # same number of flops, and each pair is walked down its first strip and up
 # its second. A chain then starts and ends near the north edge, where its
 # ports are, whatever the spread of its flops across the column and bands.
+# Within a strip the walk goes row band by row band, across and back. Sorted
+# by height alone, the chains crossed their strip's whole width between most
+# neighbours, and in the feeder strip they made 44% of the wire (run P18c).
+set scan_row_band [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set chains {}
 dict for {clock ports} $scan_chains {
     set members [lsort -integer -index 1 [dict get $flops $clock]]
@@ -59,9 +63,18 @@ dict for {clock ports} $scan_chains {
     set ordered {}
     for {set s 0} {$s < $strips} {incr s} {
         set strip [lrange $members [expr {$s * $count / $strips}] [expr {($s + 1) * $count / $strips - 1}]]
+        set bands [dict create]
+        foreach flop $strip {
+            dict lappend bands [expr {[lindex $flop 2] / $scan_row_band}] $flop
+        }
         set direction [expr {$s % 2 ? "-increasing" : "-decreasing"}]
-        foreach flop [lsort -integer $direction -index 2 $strip] {
-            lappend ordered [lindex $flop 0]
+        set across    0
+        foreach band [lsort -integer $direction [dict keys $bands]] {
+            set order [expr {$across % 2 ? "-decreasing" : "-increasing"}]
+            foreach flop [lsort -integer $order -index 1 [dict get $bands $band]] {
+                lappend ordered [lindex $flop 0]
+            }
+            incr across
         }
     }
     set c 0

@@ -62,13 +62,15 @@ module tks_merge_node
   logic   [1:0]                        head_valid;
   logic   [1:0]                        head_action;
   logic   [1:0]                        head_live;
-  entry_t [1:0]                        front;
+  entry_t [1:0][CAPACITY-1:0]          candidate;
+  logic   [1:0][CAPACITY-1:0]          candidate_chosen;
   logic   [1:0]                        front_valid;
   logic   [1:0]                        front_head;
   logic   [1:0]                        action_drop;
   logic   [1:0][QID_W-1:0]             action_qid;
   logic   [1:0]                        action_marker;
   logic                                head_better;
+  logic   [CAPACITY-1:0][CAPACITY-1:0] better;
   logic                                front_better;
   logic   [1:0]                        pick;
   logic   [1:0]                        send;
@@ -154,8 +156,12 @@ module tks_merge_node
 
   assign out_space = !out_valid || transfer;
 
+  // The check reads out_valid where the rule says transfer: a node sends
+  // only while its output register is empty or moves on, and for the
+  // register's own query transfer is out_valid && downstream_ready. The
+  // downstream ready is then the check's one input from another node.
   for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_eligible
-    assign eligible[q] = downstream_ready[q] && !(transfer && (out_entry.qid == QID_W'(q)));
+    assign eligible[q] = downstream_ready[q] && !(out_valid && (out_entry.qid == QID_W'(q)));
   end
 
   // ===========================================================================
@@ -182,6 +188,7 @@ module tks_merge_node
     logic   [SLOTS-1:0]         slot_oldest;
     logic   [SLOTS-1:0]         slot_free;
     logic   [SLOTS-1:0]         slot_write;
+    logic   [SLOTS-1:0]         slot_load;
     logic   [SLOTS-1:0]         slot_remove;
     logic                       any_slot;
     logic                       head_remove;
@@ -286,9 +293,17 @@ module tks_merge_node
 
     assign any_slot = slot_valid != '0;
 
-    // Front of the input
+    // Front of the input: the head, or the oldest slot with an action while
+    // the head has none. Entry 0 of the candidates is the head, entry 1 + i
+    // slot i, and candidate_chosen marks the front among them.
+    assign candidate[side][0]        = head_entry;
+    assign candidate_chosen[side][0] = (slot_chosen == '0);
+    for (genvar i = 0; i < SLOTS; i++) begin : g_candidate
+      assign candidate[side][i + 1]        = slot[i];
+      assign candidate_chosen[side][i + 1] = slot_chosen[i];
+    end
+
     always_comb begin
-      front[side]         = head_entry;
       front_valid[side]   = head_live[side];
       front_head[side]    = 1'b1;
       action_drop[side]   = head_action[side] && !head_live[side];
@@ -296,7 +311,6 @@ module tks_merge_node
       action_qid[side]    = head_entry.qid;
       for (int i = 0; i < SLOTS; i++) begin
         if (slot_chosen[i]) begin
-          front[side]         = slot[i];
           front_valid[side]   = slot_live[i];
           front_head[side]    = 1'b0;
           action_drop[side]   = !slot_live[i];
@@ -328,13 +342,20 @@ module tks_merge_node
     assign to_head = push && (!head_valid[side] || (head_remove && !any_slot));
     assign to_slot = push && !to_head;
 
+    // A slot's data is loaded on every arrival while the head is in use,
+    // into the lowest free slot, and the slot becomes valid only if the
+    // entry does not go to the head. The gate's enable so waits on no
+    // removal. Nothing that reads a free slot's data is used.
     always_comb begin
       slot_free  = ~slot_valid;
       slot_write = '0;
+      slot_load  = '0;
       for (int i = SLOTS - 1; i >= 0; i--) begin
         if (slot_free[i]) begin
           slot_write    = '0;
           slot_write[i] = to_slot;
+          slot_load     = '0;
+          slot_load[i]  = push && head_valid[side];
         end
       end
     end
@@ -356,7 +377,7 @@ module tks_merge_node
 
       tks_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    (slot_write[i]),
+        .enable    (slot_load[i]),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
@@ -468,14 +489,33 @@ module tks_merge_node
   // ===========================================================================
 
   // Two heads go by the better key. A front that passed an older entry goes
-  // by the upper byte of its score, which keeps the compare behind the front
-  // multiplexer short. The order among candidates does not change the heap's
-  // result, and sending the better first only lowers the threshold sooner.
-  assign head_better  = {head[0].score, head[0].id} < {head[1].score, head[1].id};
-  assign front_better = front[0].score[SCORE_W-1 -: 8] <= front[1].score[SCORE_W-1 -: 8];
+  // by the upper byte of its score. The order among candidates does not
+  // change the heap's result, and sending the better first only lowers the
+  // threshold sooner. Every pair of candidates is compared from the
+  // registers at the start of the cycle, and the fronts only select among
+  // the results, so no compare waits on the credit ahead.
+  assign head_better = {head[0].score, head[0].id} < {head[1].score, head[1].id};
 
-  assign pick[0] = front_valid[0]
-                && (!front_valid[1] || ((front_head[0] && front_head[1]) ? head_better : front_better));
+  for (genvar a = 0; a < CAPACITY; a++) begin : g_better
+    for (genvar b = 0; b < CAPACITY; b++) begin : g_pair
+      if (a == 0 && b == 0) begin : g_heads
+        assign better[a][b] = head_better;
+      end else begin : g_upper
+        assign better[a][b] = candidate[0][a].score[SCORE_W-1 -: 8] <= candidate[1][b].score[SCORE_W-1 -: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    front_better = 1'b0;
+    for (int a = 0; a < CAPACITY; a++) begin
+      for (int b = 0; b < CAPACITY; b++) begin
+        front_better = front_better || (candidate_chosen[0][a] && candidate_chosen[1][b] && better[a][b]);
+      end
+    end
+  end
+
+  assign pick[0] = front_valid[0] && (!front_valid[1] || front_better);
   assign pick[1] = front_valid[1] && !pick[0];
 
   // End markers
@@ -514,13 +554,18 @@ module tks_merge_node
 
   assign out_load = marker_send || (send != '0);
 
+  // The sent entry is selected in one and-or level over all six candidates,
+  // each by its input's pick and its own front mark.
   always_comb begin
     if (end_ready != '0) begin
       out_next = '{score: '0, id: '0, qid: marker_qid, marker: 1'b1};
-    end else if (pick[0]) begin
-      out_next = front[0];
     end else begin
-      out_next = front[1];
+      out_next = '0;
+      for (int side = 0; side < 2; side++) begin
+        for (int e = 0; e < CAPACITY; e++) begin
+          out_next = out_next | (candidate[side][e] & {$bits(entry_t){pick[side] && candidate_chosen[side][e]}});
+        end
+      end
     end
   end
 
