@@ -147,9 +147,13 @@ query whose candidates wait never fills a buffer that another query needs.
    ===================  ===============================================================
 
 Two heads go by the better key. A front that passed an older entry goes by the upper
-byte of its score, which keeps the compare behind the front multiplexer short. The
-order of candidates is otherwise free, since the heap's result does not depend on it,
-and sending the better first only lowers the threshold sooner.
+byte of its score. The order of candidates is otherwise free, since the heap's result
+does not depend on it, and sending the better first only lowers the threshold sooner.
+Every pair of candidates (the head and two slots of each input) is compared from the
+registers at the start of the cycle, and the fronts only select among the nine
+results, so that no compare waits on the credit ahead. A slot's data is loaded on
+every arrival while the head is in use, and the slot becomes valid only if the entry
+does not go to the head, so that the slot's clock gate waits on no removal.
 
 An entry is compared with its query's threshold as it arrives, the head again in every
 cycle, and one slot of each input by turns. The results are registered, so a drop
@@ -812,12 +816,18 @@ The changes made after the freeze, each with its reason:
    are low while the register      enters reset took a write or read in that cycle, which    ``cfg_reset``
    file is in reset (interface     was lost
    document, section 6)
+   Merge nodes compare every       the path from the credit ahead through the front          top setup at the
+   pair of candidates from the     multiplexer, the compare and the pick into the nodes'     clock tree stage,
+   registers, and a slot's clock   clock gate enables, about 20 cells, ended the clock       -123.3 ps, P18c
+   gate opens on every arrival     tree stage's repair at -123.3 ps
+   (section 2.3)
    ==============================  ========================================================  ==================
 
-The first two leave the function unchanged. The tile's netlist changed with the
+The first two and the last leave the function unchanged (the last gives the same
+output as before in every bench run). The tile's netlist changed with the
 first, although the guarded code is left out of synthesis: any edit to the RTL, even
 a register that drives nothing, renumbers the cells that synthesis creates and
 changes the order in which ABC maps them, so the mapped netlist differs (8,776 and
-8,789 cells for the same function). The last three change the function, and the
-merge tree's change also changes the tile. The bench, its coverage and its mutants
-were run on the RTL with all five changes.
+8,789 cells for the same function). The third to fifth change the function, and the
+merge tree's credit also changes the tile. The bench, its coverage and its mutants
+were run on the RTL with all six changes.
