@@ -151,9 +151,11 @@ byte of its score. The order of candidates is otherwise free, since the heap's r
 does not depend on it, and sending the better first only lowers the threshold sooner.
 Every pair of candidates (the head and two slots of each input) is compared from the
 registers at the start of the cycle, and the fronts only select among the nine
-results, so that no compare waits on the credit ahead. A slot's data is loaded on
-every arrival while the head is in use, and the slot becomes valid only if the entry
-does not go to the head, so that the slot's clock gate waits on no removal.
+results, so that no compare waits on the credit ahead. The head register loads
+through its own enable, without a clock gate, since its enable waits on the pick. The
+lowest free slot loads the entry that the input offers while the head is in use, and
+becomes valid only if the entry is taken and does not go to the head, so that the
+slot's clock gate waits on neither the pick nor the credit.
 
 An entry is compared with its query's threshold as it arrives, the head again in every
 cycle, and one slot of each input by turns. The results are registered, so a drop
@@ -818,9 +820,10 @@ The changes made after the freeze, each with its reason:
    document, section 6)
    Merge nodes compare every       the path from the credit ahead through the front          top setup at the
    pair of candidates from the     multiplexer, the compare and the pick into the nodes'     clock tree stage,
-   registers, and a slot's clock   clock gate enables, about 20 cells, ended the clock       -123.3 ps, P18c
-   gate opens on every arrival     tree stage's repair at -123.3 ps
-   (section 2.3)
+   registers, the head loads       clock gate enables, about 20 cells, ended the clock       -123.3 ps, P18c,
+   through an enable, and a        tree stage's repair at -123.3 ps, and at -96.3 ps on      and -96.3 ps,
+   slot's clock gate opens on      the heads' gates once the compares came first             P19b
+   every offer (section 2.3)
    ==============================  ========================================================  ==================
 
 The first two and the last leave the function unchanged (the last gives the same

@@ -176,7 +176,7 @@ module tks_merge_node
   for (genvar side = 0; side < 2; side++) begin : g_input
     entry_t                     incoming;
     logic                       push;
-    logic                       head_clk;
+    logic                       head_load;
     entry_t                     head_entry;
     entry_t [SLOTS-1:0]         slot;
     logic   [SLOTS-1:0]         slot_valid;
@@ -342,10 +342,11 @@ module tks_merge_node
     assign to_head = push && (!head_valid[side] || (head_remove && !any_slot));
     assign to_slot = push && !to_head;
 
-    // A slot's data is loaded on every arrival while the head is in use,
-    // into the lowest free slot, and the slot becomes valid only if the
-    // entry does not go to the head. The gate's enable so waits on no
-    // removal. Nothing that reads a free slot's data is used.
+    // The lowest free slot loads the input's entry whenever one is offered
+    // while the head is in use, and becomes valid only if the entry is taken
+    // and does not go to the head. The gate's enable so waits on neither
+    // the removal nor the credit. Nothing that reads a free slot's data is
+    // used.
     always_comb begin
       slot_free  = ~slot_valid;
       slot_write = '0;
@@ -355,20 +356,20 @@ module tks_merge_node
           slot_write    = '0;
           slot_write[i] = to_slot;
           slot_load     = '0;
-          slot_load[i]  = push && head_valid[side];
+          slot_load[i]  = in_valid[side] && head_valid[side];
         end
       end
     end
 
-    tks_clock_gate u_head_gate (
-      .clk       (clk),
-      .enable    (to_head || (head_remove && any_slot)),
-      .scan_en   (scan_en),
-      .gated_clk (head_clk)
-    );
+    // The head loads through its own enable, not a clock gate. The enable
+    // waits on the pick, and a gate's enable is due about 100 ps ahead of
+    // the clock at its registers (run P19b).
+    assign head_load = to_head || (head_remove && any_slot);
 
-    always_ff @(posedge head_clk) begin
-      head_entry <= any_slot ? refill : incoming;
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        head_entry <= any_slot ? refill : incoming;
+      end
     end
 
     for (genvar i = 0; i < SLOTS; i++) begin : g_slot
