@@ -88,10 +88,14 @@ if {[info exists place_bank_tile]} {
     set source_x [expr {$source_x / [dict size $sources]}]
     set source_y [expr {$source_y / [dict size $sources]}]
 
-    # In the heap root's column, halfway between the strip and the merge band
+    # In the heap root's column, halfway between the strip and the merge band.
+    # The column begins a channel east of the tile row: in run P19a the first
+    # pass left the heap root's registers over tile 4, and the relay placed
+    # there sent its abort wires through the strip and back.
     set tile    [[lindex [dict get $sets 0] 0] getBBox]
     set core    [$block getCoreArea]
-    set relay_x $source_x
+    set column  [expr {[lindex [strip_box $block] 2] + round($tile_channel / 2 * $dbu)}]
+    set relay_x [expr {max($source_x, $column)}]
     set relay_y [expr {([$core yMin] + [$tile yMin] + [$tile yMax] + [$core yMax]) / 4}]
     set group [odb::dbGroup_create $block $place_relay_group]
     dict for {inst unused} $relay {
