@@ -41,16 +41,26 @@ proc hold_buffer_masters {} {
     return $counts
 }
 
+# Setup slack that each pass keeps
+# The repair weighs a buffer's delay at the hold corner against the setup
+# slack, and HB4xp67 gave 45 ps at FF but 123 to 172 ps at SS on the paths
+# that its buffers put at -100 to -161 ps in run P19b's clock tree stage. The
+# margins cover that spread for the delay cells and BUFx2's (23.5 and 44.8
+# ps) for the buffers.
+set hold_setup_margins {120 25}
+
 # Both passes, with the masters that each left in the design appended to a
 # report
 proc repair_hold_in_two_passes {margin percent report} {
+    global hold_setup_margins
+    lassign $hold_setup_margins delay_margin buffer_margin
     set cells [hold_delay_cell_objects]
     set before [hold_buffer_masters]
     unset_dont_use $cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    repair_timing -hold -hold_margin $margin -setup_margin $delay_margin -max_buffer_percent $percent
     set_dont_use $cells
     set first [hold_buffer_masters]
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    repair_timing -hold -hold_margin $margin -setup_margin $buffer_margin -max_buffer_percent $percent
     set second [hold_buffer_masters]
     set file [open $report a]
     foreach {label counts} [list "before hold repair" $before "after the delay cells" $first "after the buffers" $second] {
