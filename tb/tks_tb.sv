@@ -1511,6 +1511,11 @@ module tks_tb;
     end
     check_slot_order(2, 3);
 
+    // blocks of two queries by turns in every tile
+    for (int bank = 0; bank < 8; bank++) begin
+      check_buffer_turns(2, 3, bank);
+    end
+
     // random fills, one draw of the traffic after another
     mix_random = 1'b1;
     for (int draw = 1; draw <= FILL_DRAWS; draw++) begin
@@ -1538,6 +1543,8 @@ module tks_tb;
     start_group(first, total);
     start_log();
   endtask
+
+  localparam real FILL_RATE_BOUND = 0.95;
 
   // While a heap fills, its root is empty, so every candidate that reaches it is
   // an insertion and sends one update. The first fills of all the queries
@@ -1579,17 +1586,17 @@ module tks_tb;
                fill, span, rate);
       $display("heap fill of %0d queries: %0d empty slots, %0d of them between updates of one tag",
                total, span - fill, alone);
-      // Held to 0.95 by goals of the sign-off configuration, where a miss is
-      // listed
       $display("FIGURE fill_%0d_queries_per_cycle %0.3f", total, rate);
+      if (rate < FILL_RATE_BOUND) begin
+        report($sformatf("heap fill of %0d queries at %0.3f insertions per cycle, below %0.2f",
+                         total, rate, FILL_RATE_BOUND));
+      end
     end
   endtask
 
   // Random scores on random tags, each bank drawing its tags from the first
   // query's seed. The rate is the updates after the first, up to the sum of
   // the queries' k, over the cycles from the first update to the last.
-  localparam real FILL_RATE_BOUND = 0.95;
-
   task automatic measure_random_fill(int first, int total, string name);
     int  fill;
     int  span;
@@ -2054,6 +2061,63 @@ module tks_tb;
     command(passing_tag, CMD_ABORT);
     end_aborted(held_tag);
     end_aborted(passing_tag);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Turns at the tile buffer
+  // ---------------------------------------------------------------------------
+
+  // One bank sends five beats of the first query, k = 127, whose heap fills so
+  // that every candidate is inserted, and then one beat of the second query,
+  // k = 1, with better scores. That beat's block reaches the buffer behind four
+  // blocks of the first query while the first block is still at the head, and
+  // the head must take it next. The bound is the 22 cycles of a lone
+  // insertion, 16 for the eight candidates of the block at the head, since the
+  // root takes one query only every second cycle, and 10 in which the merge
+  // nodes and the issue stage may send the first query's candidates first.
+  // Taken in age order, the block would wait 64 cycles more for the 32
+  // candidates of the four blocks ahead of it.
+  localparam int TURN_BLOCKS = 5;
+  localparam int TURN_BOUND  = 22 + 16 + 10;
+
+  task automatic check_buffer_turns(int first_tag, int other_tag, int bank);
+    int first_update;
+    int first_before;
+    int latency;
+
+    reg_write(q_k(first_tag), 32'd127);
+    reg_write(q_k(other_tag), 32'd1);
+    starts_taken += 2;
+    command(first_tag, CMD_START);
+    command(other_tag, CMD_START);
+    wait_running(first_tag);
+    wait_running(other_tag);
+    wait_credits();
+    start_log();
+
+    for (int beat = 0; beat < TURN_BLOCKS; beat++) begin
+      send_direct(bank, {8{16'h4000 + 16'(16 * beat)}}, first_tag, 1'b0);
+      step(1);
+    end
+    send_direct(bank, {8{16'h2000}}, other_tag, 1'b0);
+
+    wait_update(other_tag, 16'h2000, cycle, 400, first_update);
+    logging = 1'b0;
+    latency = (first_update == NEVER) ? NEVER : first_update - first_beat[other_tag];
+    first_before = updates_logged(first_tag, first_update);
+    $display("buffer turns on bank %0d: tag %0d inserted %0d cycles after its beat (bound %0d), %s",
+             bank, other_tag, latency, TURN_BOUND,
+             $sformatf("after %0d insertions of tag %0d", first_before, first_tag));
+    if (latency > TURN_BOUND) begin
+      report($sformatf("buffer turns, bank %0d: tag %0d inserted %0d cycles after its beat, %s",
+                       bank, other_tag, latency,
+                       $sformatf("after %0d insertions of tag %0d", first_before, first_tag)));
+    end
+
+    command(first_tag, CMD_ABORT);
+    command(other_tag, CMD_ABORT);
+    end_aborted(first_tag);
+    end_aborted(other_tag);
   endtask
 
   // One draw: fills of two queries at k 127, then of four at k 100, then of two
