@@ -284,9 +284,10 @@ beat per cycle whenever it holds a credit, each beat of one of the tags at rando
    Slot order      eight candidates of one query, each  one update each    8 of 8
                    better than the last, through a
                    leaf input whose head is held
-   Buffer turns    another query's beat behind five     48 cycles          32 cycles on
-                   blocks of a filling query on one                        every bank
-                   bank, to its first update
+   Buffer turns    another query's beat behind five     11 insertions      8 on every
+                   blocks of a filling query on one                        bank
+                   bank: the filling query's
+                   insertions before its first update
    ==============  ===================================  =================  ===============
 
 The bound of the overtaking and held-pass cases is the 22 cycles of a lone insertion
@@ -296,10 +297,10 @@ the other seven candidates, one turn of the one entry that the root's input keep
 free: up to 2 cycles until the root sends it, 1 for the registered ready and 1 in the
 middle node's output register. A beat that directly follows a held query's beat on
 the same bank waits in its tile until the held block has left, and is not bounded so
-(34 cycles in the bench's measure). The buffer-turn bound adds to the 22 and 10
-cycles 16 for the eight candidates of the block at the tile's head, which leave at
-the root's pace of one every second cycle, and a tile that took its blocks in age
-order would hold the beat 64 cycles longer.
+(34 cycles in the bench's measure). In the buffer-turn case only the eight
+candidates of the block at the tile's head may come first, since the later blocks
+leave the tile behind the other query's block on the same leaf input. A tile that
+turns one block late gives 16, and one that keeps its blocks in age order 40.
 
 4. Clocks, modes and resets
 ===========================

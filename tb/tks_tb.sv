@@ -2071,19 +2071,22 @@ module tks_tb;
   // that every candidate is inserted, and then one beat of the second query,
   // k = 1, with better scores. That beat's block reaches the buffer behind four
   // blocks of the first query while the first block is still at the head, and
-  // the head must take it next. The bound is the 22 cycles of a lone
-  // insertion, 16 for the eight candidates of the block at the head, since the
-  // root takes one query only every second cycle, and 10 in which the merge
-  // nodes and the issue stage may send the first query's candidates first.
-  // Taken in age order, the block would wait 64 cycles more for the 32
-  // candidates of the four blocks ahead of it.
+  // the head must take it next.
+  //
+  // The check counts the first query's insertions before the second query's
+  // first update. Only the eight candidates of the head block may come first.
+  // The later blocks leave the tile behind the second query's block and share
+  // its leaf input, where the older entry becomes the front while its query
+  // has credit, and no threshold on the path drops the better score. A tile
+  // that turns one block late gives 16, and one that keeps age order 40.
   localparam int TURN_BLOCKS = 5;
-  localparam int TURN_BOUND  = 22 + 16 + 10;
+  localparam int TURN_BEFORE = 8 + 3;
 
   task automatic check_buffer_turns(int first_tag, int other_tag, int bank);
     int first_update;
     int first_before;
     int latency;
+    string outcome;
 
     reg_write(q_k(first_tag), 32'd127);
     reg_write(q_k(other_tag), 32'd1);
@@ -2103,15 +2106,18 @@ module tks_tb;
 
     wait_update(other_tag, 16'h2000, cycle, 400, first_update);
     logging = 1'b0;
-    latency = (first_update == NEVER) ? NEVER : first_update - first_beat[other_tag];
     first_before = updates_logged(first_tag, first_update);
-    $display("buffer turns on bank %0d: tag %0d inserted %0d cycles after its beat (bound %0d), %s",
-             bank, other_tag, latency, TURN_BOUND,
-             $sformatf("after %0d insertions of tag %0d", first_before, first_tag));
-    if (latency > TURN_BOUND) begin
-      report($sformatf("buffer turns, bank %0d: tag %0d inserted %0d cycles after its beat, %s",
-                       bank, other_tag, latency,
-                       $sformatf("after %0d insertions of tag %0d", first_before, first_tag)));
+    if (first_update == NEVER) begin
+      outcome = "never inserted";
+    end else begin
+      latency = first_update - first_beat[other_tag];
+      outcome = $sformatf("inserted %0d cycles after its beat", latency);
+    end
+    outcome = $sformatf("tag %0d %s, after %0d insertions of tag %0d (bound %0d)",
+                        other_tag, outcome, first_before, first_tag, TURN_BEFORE);
+    $display("buffer turns on bank %0d: %s", bank, outcome);
+    if (first_update == NEVER || first_before > TURN_BEFORE) begin
+      report($sformatf("buffer turns, bank %0d: %s", bank, outcome));
     end
 
     command(first_tag, CMD_ABORT);
