@@ -127,6 +127,15 @@ extracted. Empty cells were not measured.
    P18c  tks_top   detailed placement  -45.8   -0.977  +15.5                             ``p18_closure.rst``
    P18c  tks_top   clock tree          -123.3  -3.767  +2.0                              ``p18_closure.rst``
    P18c  tks_top   global route, stop                           155                      ``p18_closure.rst``
+   P19a  tks_top   detailed placement  -128.8                                            ``p19_closure.rst``
+   P19b  tks_top   detailed placement  -60.0   -9.344                                    ``p19_closure.rst``
+   P19b  tks_top   clock tree          -96.3   -0.713  -1.2                              ``p19_closure.rst``
+   P19b  tks_top   global route        -146.6  -5.330  -69.8    0                        ``p19_closure.rst``
+   P19b  tks_top   routed, extracted   -114.1  -4.294  -64.4              0              ``p19_closure.rst``
+   P19c  tks_top   detailed placement  -38.6   -2.174                                    ``p19_closure.rst``
+   P19c  tks_top   clock tree          -51.6   -1.143  -2.7                              ``p19_closure.rst``
+   P19c  tks_top   global route        -61.7   -8.152  -54.1    0                        ``p19_closure.rst``
+   P19c  tks_top   routed, extracted   -60.3   -6.892  -38.6              0              ``p19_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

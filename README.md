@@ -23,7 +23,7 @@ Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on 
 SRAMs' typical-only Liberty and are estimates.
 
 The checkout holds release 1.1, which has not signed off yet (second table, records
-`runs/p14_closure.rst` to `runs/p18_closure.rst`). It mends three defects of the
+`runs/p14_closure.rst` to `runs/p19_closure.rst`). It mends three defects of the
 RTL (specification, section 10), which change the function:
 
 - A START or ABORT that the register file accepts at the cfg edge where the cfg
@@ -103,7 +103,16 @@ overflow of 1,645, 74 of it in the merge band (P18c, commit `82fbea6`). P18c's
 clock tree stage meets hold with 3,620 hold cells and ends at -123.3 ps of setup on
 the merge nodes' clock gate enables, and its first global route stopped on 155 units
 of overflow in the strip, at the tiles' south pins, over the tile row on M7 and in
-the band. The timing ECO with its incremental guides has not run. The SRAM clock plan is not
+the band. Run P19 (record `runs/p19_closure.rst`) compares every pair of a merge
+node's candidates from its registers and loads the node's head through an enable,
+neither of which moves a cycle (all twelve bench runs give the same output), and
+walks the scan chains by row bands, which took the scan wire in the strip from
+28,121 to 5,737 um. Its builds route: P19b (commit `e504722`) had no overflow in
+its first global route and no violation after detailed routing, at -114.1 ps of
+setup and -64.4 ps of hold once extracted, and P19c (commit `2382067`, the head
+through an enable) routes with no violation either and reads -60.3 ps of setup and
+-38.6 ps of hold once extracted, the best routed top of release 1.1. The timing
+ECO with its incremental guides has not run on either. The SRAM clock plan is not
 built (below).
 
 The figures of release 1.0 are listed below. Its bench figures come from release
@@ -161,20 +170,26 @@ The figures that release 1.1 has reached are listed below.
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
-| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155) | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c |
-| Top hold cells, clock tree stage | fit the strip | 3,620 (3,605 HB4xp67_R) in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P18c, P18a, P17a |
+| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c) and has not had its timing ECO | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c |
+| Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c | runs P19b, P19c |
+| Top of the mended RTL, routed and extracted, func | met | missed: P19c -60.3 ps setup (SS), -37.9 ps hold (SS), -38.6 ps (FF), three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in both | runs P19b, P19c |
+| Top hold cells, clock tree stage | fit the strip | 3,460 (all HB4xp67_R) in P19c, 3,620 in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P19c, P18c, P18a, P17a |
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.49 (46.36 before the merge tree's credit per query) | bench run `workload`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, two and four queries | 0.95 insertions per cycle | 0.958 and 1.000 (0.914 and 0.926 before the merge tree's credit per query) | bench run `single`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, random traffic, six seeds | 0.95 insertions per cycle | two queries 0.969 to 1.000 in the first fill of each draw and 0.984 to 1.000 in the last, four queries 0.998 to 1.000 (before: 0.82 to 0.92 and 0.94 to 0.99) | the random fills of bench run `single` (six seeded draws), on the RTL of commit `c2b8641` |
+| Block turns in every tile | a tile sends blocks of several queries by turns | 8 insertions of a filling query ahead of another query's beat on every bank (bound 11; a tile one block late gives 16) | bench run `single` at commit `4f0922b` |
 | Follower behind a leader | its first insertion unhindered | 23 cycles after its first beat (bound 32; release 1.0: 4,816) | bench run `single` on the RTL of commit `c2b8641` |
 | Command at the cfg reset's edge | a write answered OKAY acts | every phase passes | bench run `cfg_reset` |
 | AXI4-Lite readies in a cfg reset | low while the register file is in reset | low from the reset's entry; a START and a read raised at each edge from three before it to six after are taken after the reset and act | bench run `cfg_reset` at commit `bbf3e1f` |
-| Line and branch coverage, mutants | 90%; 85% and 70% | pass, both levels; top 93.3% of all and 100% of control mutants caught, tile 100% and 95% (survivors listed below) | sign-off `coverage` and `mutants` of both levels at commit `a61f075` |
+| Line and branch coverage, mutants | 90%; 85% and 70% | pass, both levels; top 96.7% of all and 100% of control mutants caught (commit `4f0922b`), tile 100% and 95% (commit `a61f075`); survivors listed below | sign-off `coverage` and `mutants` of both levels |
 
 Open: release 1.1 is not signed off, as above. Its tile signs off (P18t); its top
-has no routed database on the RTL of commit `c2b8641`, and its clock tree stage ends
-at -123.3 ps on the merge nodes' clock gate enables (P18c), which the next build
-takes off the pick's path before it routes (record of P18). Its SRAM clock plan is not built: a
+routes (P19b, P19c) but misses setup and hold, and its last ECO and sign-off have
+not run on it. P19c's worst routed paths run from a merge leaf's output register,
+behind its clock gate, into the leaf's head registers, whose leaf buffer of the
+ungated tree stood 93 ps earlier at the global route, since the tree builder
+balances gated branches against free ones only coarsely, and into heap level 1's
+nodes (record of P19). Its SRAM clock plan is not built: a
 plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
 and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
 east column's branch of the tree holds no point earlier than the leaves already used
@@ -193,13 +208,19 @@ and one in 25 with four, when every tile is in the middle of a block of one quer
 since a tile changes query only between blocks.
 
 Known weaknesses: a mutant of the tile buffer's head multiplexer (the no-choice
-value of its first entry) survives at both levels, and is equivalent, since the head
-loads only on a refill, when exactly one entry is chosen; a beat that directly follows
+value of its first entry) survives at the tile's level, and is equivalent, since the
+head loads only on a refill, when exactly one entry is chosen (at the top the
+sign-off now sets it aside as a change of unused reads); a beat that directly follows
 a held query's beat on the same bank waits until the held block has left its tile,
 34 cycles to its first update against the 32 of the held-pass bound (specification,
 section 3.2); the hold repair frees the kit's RVT HB delay cells, which the
-platform bars with every `*xp*` cell, and no routed database has yet carried them
-through detailed routing or sign-off; the top's wires over the tiles on M6 and M7
+platform bars with every `*xp*` cell, and they have been through detailed routing
+(P19b) but not through sign-off; the top's hold repair keeps a setup margin (120 ps
+with the delay cells), which the repair does not read against the slow corner's
+delay alone, so P19c's clock tree stage still left 5 hold cells on paths below zero,
+one of 200 ps on a net whose scan and functional loads both needed it; a merge
+node's free slot is clocked whenever its input offers an entry, also while the
+credit holds the entry back; the top's wires over the tiles on M6 and M7
 couple to the tiles' own wires, which neither the tile's views nor the top's
 extraction count; the relay's reset value of query 3's run flag is a surviving
 mutant, which the bench cannot reach from the ports (the flag is set for one cycle in
