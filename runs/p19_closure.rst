@@ -193,9 +193,25 @@ register, behind its clock gate at 512.7 ps, into the leaf's head registers, who
 leaf buffer of the ungated tree stood at 420.0 ps: 93 ps of the miss is skew between
 a gated branch and a free one, which the tree builder balances only coarsely.
 
+P19c's Vt recovery (``make top-eco`` in its checkout, 56 minutes) swapped 6,594
+cells to RVT (RVT 19.3% to 32.0%, SLVT 5.0% to 4.7%, 0 undone) and held setup at
+its floor (-60.2 ps). The timing ECO that followed took out eight delay buffers of
+the register tree (4 to 91 registers each, 36 to 66 ps late) and then stopped at its
+first removal of a surplus hold buffer, inside the incremental global route that
+keeps the other nets' guides (commit ``2a5dcef``):
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_top.tcl, 190 GRT-0703
+
+This is P12c's stop: the router's incremental mode, opened on a routed database,
+cannot rebuild the net that a removed buffer leaves. The stage has not run through
+since its incremental guides went in.
+
 Not run
 =======
 
-The timing ECO, the last ECO and the top's sign-off, flat timing, the agreement
-checks and the hand-off views, on either database. ``make signoff`` from a clean
-checkout.
+The timing ECO through to its end, the last ECO and the top's sign-off, flat
+timing, the agreement checks and the hand-off views, on either database. P19b's Vt
+recovery and ECO. ``make signoff`` from a clean checkout.

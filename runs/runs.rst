@@ -136,6 +136,8 @@ extracted. Empty cells were not measured.
    P19c  tks_top   clock tree          -51.6   -1.143  -2.7                              ``p19_closure.rst``
    P19c  tks_top   global route        -61.7   -8.152  -54.1    0                        ``p19_closure.rst``
    P19c  tks_top   routed, extracted   -60.3   -6.892  -38.6              0              ``p19_closure.rst``
+   P19c  tks_top   Vt recovery         -60.2           -38.6                             ``p19_closure.rst``
+   P19c  tks_top   timing ECO, stop                             GRT-0703                 ``p19_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

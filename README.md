@@ -111,9 +111,10 @@ walks the scan chains by row bands, which took the scan wire in the strip from
 its first global route and no violation after detailed routing, at -114.1 ps of
 setup and -64.4 ps of hold once extracted, and P19c (commit `2382067`, the head
 through an enable) routes with no violation either and reads -60.3 ps of setup and
--38.6 ps of hold once extracted, the best routed top of release 1.1. The timing
-ECO with its incremental guides has not run on either. The SRAM clock plan is not
-built (below).
+-38.6 ps of hold once extracted, the best routed top of release 1.1. P19c's timing
+ECO, which keeps the other nets' global routes since commit `2a5dcef`, stopped at
+its first removal of a surplus hold buffer on GRT-0703 inside that incremental
+route, as P12c had. The SRAM clock plan is not built (below).
 
 The figures of release 1.0 are listed below. Its bench figures come from release
 1.0's own bench, except the sustained acceptance, which is measured on release
@@ -170,7 +171,7 @@ The figures that release 1.1 has reached are listed below.
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
-| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c) and has not had its timing ECO | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c |
+| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c), and its timing ECO stopped on GRT-0703 (P19c) | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c |
 | Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c | runs P19b, P19c |
 | Top of the mended RTL, routed and extracted, func | met | missed: P19c -60.3 ps setup (SS), -37.9 ps hold (SS), -38.6 ps (FF), three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in both | runs P19b, P19c |
 | Top hold cells, clock tree stage | fit the strip | 3,460 (all HB4xp67_R) in P19c, 3,620 in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P19c, P18c, P18a, P17a |
@@ -184,8 +185,8 @@ The figures that release 1.1 has reached are listed below.
 | Line and branch coverage, mutants | 90%; 85% and 70% | pass, both levels; top 96.7% of all and 100% of control mutants caught (commit `4f0922b`), tile 100% and 95% (commit `a61f075`); survivors listed below | sign-off `coverage` and `mutants` of both levels |
 
 Open: release 1.1 is not signed off, as above. Its tile signs off (P18t); its top
-routes (P19b, P19c) but misses setup and hold, and its last ECO and sign-off have
-not run on it. P19c's worst routed paths run from a merge leaf's output register,
+routes (P19b, P19c) but misses setup and hold, its timing ECO stops on GRT-0703
+(P19c), and its last ECO and sign-off have not run on it. P19c's worst routed paths run from a merge leaf's output register,
 behind its clock gate, into the leaf's head registers, whose leaf buffer of the
 ungated tree stood 93 ps earlier at the global route, since the tree builder
 balances gated branches against free ones only coarsely, and into heap level 1's
