@@ -362,7 +362,7 @@ top-tile-latency:
 
 top-cts: top-place top-tile-latency
 	$(STAGE) $(TOP)/10_cts.stamp --log $(TOP)/logs/10_cts.log \
-	    --inputs $(TOP)/9_place.odb $(TOP)/tile_latency.tcl flow/cts_top.tcl flow/feeder_leaves.tcl flow/hold_repair.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/9_place.odb $(TOP)/tile_latency.tcl flow/cts_top.tcl flow/clock_skew.tcl flow/feeder_leaves.tcl flow/hold_repair.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/10_cts.odb \
 	    -- $(TOP_ENV) $(OPENROAD) flow/cts_top.tcl
 

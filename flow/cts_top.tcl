@@ -335,6 +335,13 @@ proc feeder_bank {name} {
     return -1
 }
 
+# Only leaves that stand in the strip move: in run P19c each bank's feeder
+# reset register stood in the merge band, on a leaf with 7 to 9 head
+# registers of the merge leaves, and that leaf joined the strip's branch
+# 100 um south of it, with four leaf delays; the heads were clocked 154 ps
+# before leaf 0's output register, which launches into them (-60.3 ps on
+# the routed database, 92 endpoints).
+set strip_top [lindex $tiles 0 3]
 set feeder_leaves [dict create]
 set feeder_registers {}
 foreach inst [$block getInsts] {
@@ -345,6 +352,7 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL"} continue
     set leaf [$driver getInst]
     if {[[$leaf getMaster] getName] ni $clock_buffers || ![ungated [[$leaf findITerm A] getNet]]} continue
+    if {[lindex [$leaf getLocation] 1] >= $strip_top} continue
     dict set feeder_leaves [$leaf getName] 1
 }
 foreach pin $core_registers {
@@ -699,6 +707,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_corners $report
+
+# Register groups moved along the tree by their setup slack
+# (clock_skew.tcl), in functional mode, before the repairs
+source flow/clock_skew.tcl
+set_case_analysis 0 [get_ports $scan_enable]
+set skew_moves_made [move_clock_groups $report]
+unset_case_analysis [get_ports $scan_enable]
+read_constraints
+estimate_parasitics -placement
 
 # Setup repair at both corners, in functional mode
 # Left free, the scan enable fails setup at every clock gate, since its 9,000
