@@ -11,13 +11,6 @@ foreach corner $corners {
     read_spef -corner $corner $build/13_final.spef
 }
 
-# ---------------------------------------------------------------- parameters
-# The stage's own parameters, which no earlier stage reads.
-# Port registers may lie 45.5 ps off the register mean (5% of the period);
-# a delay buffer of the register tree is taken out where the registers below
-# it arrive more than late_register_bound ps late on the extraction.
-set late_register_bound   40
-
 set block  [ord::get_db_block]
 set report $build/reports/15_eco.rpt
 file delete $report
@@ -75,57 +68,11 @@ proc tile_offset {} {
     sta::worst_slack_cmd max
     expr {[mean_arrival $core_registers SS] - [mean_arrival $tile_clock_pins SS] - $tile_latency(SS)}
 }
-# The tree builder balanced the register tree on placement parasitics, with
-# delay buffers (delaybuf_*) in its branches. Extracted, one branch came late:
-# on run P10b's extraction the 75 registers below delaybuf_17 arrived 50.6 to
-# 58.0 ps after the register mean at SS (ECO report of run P11c), among them threshold registers of merge node
-# g_middle[0] on port paths (limit 45.5 ps), and the buffer gave 26.6 ps of
-# that. A delay buffer is taken out where every register below it arrives
-# after the mean by at least the buffer's own delay, so that none comes
-# ahead of the mean for it, and the latest by more than late_register_bound.
-proc remove_late_delay_buffers {registers bound} {
-    set block [ord::get_db_block]
-    set names {}
-    foreach inst [$block getInsts] {
-        if {[string match delaybuf_* [$inst getName]]} { lappend names [$inst getName] }
-    }
-    set removed {}
-    foreach name $names {
-        set buffer [$block findInst $name]
-        sta::worst_slack_cmd max
-        set pins [leaf_registers $buffer]
-        if {![llength $pins]} continue
-        set mean  [mean_arrival $registers SS]
-        set times {}
-        foreach pin $pins { lappend times [expr {[mean_arrival [list $pin] SS] - $mean}] }
-        set earliest [tcl::mathfunc::min {*}$times]
-        set latest   [tcl::mathfunc::max {*}$times]
-        set delay    [expr {[mean_arrival [get_pins $name/Y] SS] - [mean_arrival [get_pins $name/A] SS]}]
-        if {$latest <= $bound || $earliest < $delay} continue
-        set input  [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm Y] getNet]
-        set loads  {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
-        }
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        lappend removed [format "%-28s %5d registers, %6.1f to %6.1f ps late, buffer %5.1f ps" \
-                             $name [llength $pins] $earliest $latest $delay]
-    }
-    return $removed
-}
-set late_buffers [remove_late_delay_buffers $core_registers $late_register_bound]
-set file [open $report a]
-puts $file "\nDelay buffers of the register tree taken out, SS"
-foreach line $late_buffers { puts $file "  $line" }
-puts $file [format "%-40s %10d" "delay buffers taken out" [llength $late_buffers]]
-close $file
-
+# The register tree's delay buffers stay. Up to run P19c this stage took
+# out each one whose registers all came late on the extraction; the clock
+# tree stage now sets each group of registers by its setup slack
+# (clock_skew.tcl), so a late group is there by design. (In run P19d the
+# step took out eight, 282 registers.)
 set tile_offset_before [tile_offset]
 set tile_delays 0
 while {[tile_offset] > $clock_delay_step / 2.0 && $tile_delays < 6} {
@@ -164,6 +111,31 @@ balance_feeder_leaves $build/reports/15_feeder_leaves.rpt 0 $feeder_clock_lead
 # the ECO's hold margin; slack is read again after each
 # removal, so that removals along one chain add up. Taking a buffer out only
 # shortens paths, so setup cannot lose by it.
+#
+# A buffer is taken out through the database, its loads joining its input
+# net, as the delay buffers above are. The resizer's remove_buffers, inside
+# the incremental global route, stopped on GRT-0703 at its first hold buffer
+# (runs P12c and P19c): it updates the merged net's route from segments that
+# do not reach the loads' pins. A buffer whose output drives a port, or
+# whose input is not driven by a cell, stays. Returns whether it was taken
+# out.
+proc bypass_buffer {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} { return 0 }
+    if {[$input getFirstOutput] eq "NULL" && ![llength [$input getBTerms]]} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return 1
+}
 proc remove_surplus_hold_buffers {keep bound} {
     set block [ord::get_db_block]
     set candidates {}
@@ -181,8 +153,7 @@ proc remove_surplus_hold_buffers {keep bound} {
         set slack [get_property $pin slack_min]
         set limit [expr {[string match HB* [[[$block findInst $name] getMaster] getName]] ? $::hold_delay_cell_bound : $bound}]
         if {![string is double -strict $slack] || $slack - $limit < $keep} continue
-        remove_buffers [get_cells $name]
-        incr removed
+        if {[bypass_buffer [$block findInst $name]]} { incr removed }
     }
     return [list [llength $candidates] $removed]
 }
@@ -250,17 +221,13 @@ proc route_changed {before} {
 }
 set changed [llength [route_changed $shapes_before]]
 
-# Nets that a detour of the new guides lengthens are repaired on them, and
-# only the cells of that repair are routed again.
-estimate_parasitics -global_routing
-set shapes_repair [net_shapes]
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-legalize_changed
-set repaired [llength [route_changed $shapes_repair]]
+# The changed nets' new guides are not repaired here: a design repair on
+# their global routes stopped on RSZ-0074 (a rebuffered net whose route
+# reached one of its two pins, run P19d). The last ECO rounds
+# (last_eco_top.tcl) repair slew, capacitance and timing on the extraction
+# of the routed result.
 set file [open $report a]
 puts $file [format "%-40s %10d" "nets given new guides" $changed]
-puts $file [format "%-40s %10d" "nets given new guides by design repair" $repaired]
 close $file
 
 # Every signal wire is taken off and the detailed router routes the design
