@@ -409,7 +409,7 @@ define last_eco_round
 	    --outputs $(TOP)/$(1).spef \
 	    -- $(TOP_ENV) STAGE=$(1) SPEF=$(TOP)/$(1).spef $(OPENROAD) flow/extract.tcl
 	$(STAGE) $(TOP)/$(2).stamp --log $(TOP)/logs/$(2).log \
-	    --inputs $(TOP)/$(1).odb $(TOP)/$(1).spef flow/last_eco_top.tcl $(TOP_COMMON) \
+	    --inputs $(TOP)/$(1).odb $(TOP)/$(1).spef flow/last_eco_top.tcl flow/hold_repair.tcl $(TOP_COMMON) \
 	    --outputs $(TOP)/$(2).odb $(TOP)/reports/$(2).rpt \
 	    -- $(LAST_ECO_ENV) STAGE=$(1) SPEF=$(TOP)/$(1).spef OUT=$(2) $(OPENROAD) flow/last_eco_top.tcl
 endef

@@ -175,7 +175,17 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $final_setup_margin -max_passes $repair_passes -skip_buffer_removal
 set launch_swaps [swap_launch_registers $final_setup_margin $final_hold_margin]
 unset_case_analysis [get_ports $scan_enable]
+# The hold repair keeps off the nets whose driver has less functional setup
+# slack than a BUFx2 adds at SS, as the earlier stages' do (hold_repair.tcl)
+source flow/hold_repair.tcl
+lassign [protect_setup_nets [lindex $hold_protect_bounds 1] $final_hold_margin] kept_nets scan_splits
+if {[llength $kept_nets]} { set_dont_touch [get_nets $kept_nets] }
 repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1
+if {[llength $kept_nets]} { unset_dont_touch [get_nets $kept_nets] }
+set file [open $report a]
+puts $file [format "%-40s %10d" "nets kept from the hold repair" [llength $kept_nets]]
+puts $file [format "%-40s %10d" "scan inputs given buffers" $scan_splits]
+close $file
 
 set locked {}
 foreach inst [$block getInsts] {
