@@ -138,6 +138,14 @@ extracted. Empty cells were not measured.
    P19c  tks_top   routed, extracted   -60.3   -6.892  -38.6              0              ``p19_closure.rst``
    P19c  tks_top   Vt recovery         -60.2           -38.6                             ``p19_closure.rst``
    P19c  tks_top   timing ECO, stop                             GRT-0703                 ``p19_closure.rst``
+   P19d  tks_top   timing ECO, stop                             RSZ-0074                 ``p20_closure.rst``
+   P19e  tks_top   timing ECO          -211.4  -10.30  +4.0               0              ``p20_closure.rst``
+   P19f  tks_top   timing ECO          -31.8   -1.405  -23.4              0              ``p20_closure.rst``
+   P20a  tks_top   clock tree          -230.5                                            ``p20_closure.rst``
+   P20b  tks_top   clock tree          -199.5                                            ``p20_closure.rst``
+   P20b  tks_top   global route        -93.8   -6.005  -50.6    0                        ``p20_closure.rst``
+   P20c  tks_top   clock tree          -45.4           -32.1                             ``p20_closure.rst``
+   P20c  tks_top   global route        -73.2   -6.766  -39.0    0                        ``p20_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

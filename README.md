@@ -23,7 +23,7 @@ Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on 
 SRAMs' typical-only Liberty and are estimates.
 
 The checkout holds release 1.1, which has not signed off yet (second table, records
-`runs/p14_closure.rst` to `runs/p19_closure.rst`). It mends three defects of the
+`runs/p14_closure.rst` to `runs/p20_closure.rst`). It mends three defects of the
 RTL (specification, section 10), which change the function:
 
 - A START or ABORT that the register file accepts at the cfg edge where the cfg
@@ -69,6 +69,17 @@ changes both levels from synthesis or the power grid on:
 - The bank sets take the buffers and inverters between the feeder registers and
   the tile pins too, and the timing ECO gives new guides only to the nets that it
   changes, in an incremental global route, and keeps the guides of every other net.
+- The top's clock tree stage moves groups of registers (the flops behind one clock
+  gate, or on one ungated leaf) along the tree by their setup slack over paths
+  between groups, within a bound on the hold slack that a move may leave, before
+  its repairs (`flow/clock_skew.tcl`); the feeder strip's branch takes only the
+  leaves that stand in the strip.
+- Each hold repair of the top keeps off the nets whose driver has less functional
+  setup slack at SS than the repair's cell adds there, and first gives the scan
+  inputs on those nets that need hold a buffer of their own, since the resizer
+  weighs the best setup slack among a net's loads (`flow/hold_repair.tcl`).
+- The timing ECO takes surplus hold buffers out through the database, keeps the
+  register tree's delay buffers, and leaves the new guides' repair to the last ECO.
 
 What release 1.1 has reached. The tile of the merge tree's credit per query, in the
 outline of RTL freeze, signs off with `SIGNOFF PASS tks_tile: 26 passed` (run P18t,
@@ -171,10 +182,11 @@ The figures that release 1.1 has reached are listed below.
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
-| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c), and its timing ECO stopped on GRT-0703 (P19c) | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c |
-| Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c | runs P19b, P19c |
-| Top of the mended RTL, routed and extracted, func | met | missed: P19c -60.3 ps setup (SS), -37.9 ps hold (SS), -38.6 ps (FF), three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in both | runs P19b, P19c |
-| Top hold cells, clock tree stage | fit the strip | 3,460 (all HB4xp67_R) in P19c, 3,620 in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P19c, P18c, P18a, P17a |
+| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c, P20c); its timing ECO runs through (P19e, P19f on P19c's database), and the last ECO's first round on P19f's result stopped on 562 violations after a retry on a pin without access (DRT-1231) | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c, P19f, P20c |
+| Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c, -73.2 ps and -39.0 ps on 452,325 um in P20c | runs P19b, P19c, P20c |
+| Top of the mended RTL, routed and extracted, func | met | missed: P20c -75.6 ps setup (SS, TNS -5,952 ps, all in the merge nodes), -36.8 ps hold (SS), -56.3 ps (FF), seven slew misses (to 384 ps); P19c -60.3 ps (TNS -6,892 ps), -37.9 ps, -38.6 ps, three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in all three | runs P19b, P19c, P20c |
+| Top of the mended RTL, after the timing ECO, routed and extracted, func | met | missed: P19f (on P19c's database, hold repair off setup-critical nets) -31.8 ps setup (SS, TNS -1,405 ps), +14.1 ps hold (SS), -23.4 ps (FF, two SRAM read address pins), two slew misses (321 ps); P19e (hold repair before that change) -211.4 ps setup | runs P19e, P19f |
+| Top hold cells, clock tree stage | fit the strip | 2,781 HB4xp67_R and 44 BUFx2 in P20c, 3,460 (all HB4xp67_R) in P19c, 3,620 in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P20c, P19c, P18c, P18a, P17a |
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.49 (46.36 before the merge tree's credit per query) | bench run `workload`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, two and four queries | 0.95 insertions per cycle | 0.958 and 1.000 (0.914 and 0.926 before the merge tree's credit per query) | bench run `single`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, random traffic, six seeds | 0.95 insertions per cycle | two queries 0.969 to 1.000 in the first fill of each draw and 0.984 to 1.000 in the last, four queries 0.998 to 1.000 (before: 0.82 to 0.92 and 0.94 to 0.99) | the random fills of bench run `single` (six seeded draws), on the RTL of commit `c2b8641` |
@@ -185,12 +197,17 @@ The figures that release 1.1 has reached are listed below.
 | Line and branch coverage, mutants | 90%; 85% and 70% | pass, both levels; top 96.7% of all and 100% of control mutants caught (commit `4f0922b`), tile 100% and 95% (commit `a61f075`); survivors listed below | sign-off `coverage` and `mutants` of both levels |
 
 Open: release 1.1 is not signed off, as above. Its tile signs off (P18t); its top
-routes (P19b, P19c) but misses setup and hold, its timing ECO stops on GRT-0703
-(P19c), and its last ECO and sign-off have not run on it. P19c's worst routed paths run from a merge leaf's output register,
-behind its clock gate, into the leaf's head registers, whose leaf buffer of the
-ungated tree stood 93 ps earlier at the global route, since the tree builder
-balances gated branches against free ones only coarsely, and into heap level 1's
-nodes (record of P19). Its SRAM clock plan is not built: a
+routes (P19b, P19c, P20c) but misses setup and hold. Its timing ECO runs through
+on P19c's database (P19f: -31.8 ps setup, -23.4 ps hold at FF), the last ECO's
+first round on that result failed in its detailed route (562 violations after a
+retry on DRT-1231), and P20c's Vt recovery, ECO and last ECO and the top's sign-off
+have not finished (record of P20). P20c's routed misses are all in the merge
+nodes: the leaves' heads, on the ungated tree, stand about 90 ps before the
+leaves' output registers behind their gates, which launch into them, and the
+middle nodes' output registers 30 ps before the ungated `out_valid` that launches
+into them; the clock group moves of the clock tree stage stopped on their hold
+bound there. Two SRAM read address pins of heap level 4 miss hold at FF on paths
+whose every net the hold repair keeps for setup. Its SRAM clock plan is not built: a
 plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
 and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
 east column's branch of the tree holds no point earlier than the leaves already used
@@ -216,10 +233,13 @@ a held query's beat on the same bank waits until the held block has left its til
 34 cycles to its first update against the 32 of the held-pass bound (specification,
 section 3.2); the hold repair frees the kit's RVT HB delay cells, which the
 platform bars with every `*xp*` cell, and they have been through detailed routing
-(P19b) but not through sign-off; the top's hold repair keeps a setup margin (120 ps
-with the delay cells), which the repair does not read against the slow corner's
-delay alone, so P19c's clock tree stage still left 5 hold cells on paths below zero,
-one of 200 ps on a net whose scan and functional loads both needed it; a merge
+(P19b) but not through sign-off; the top's hold repair keeps off every net whose
+driver is setup-critical, read over all the driver's loads, so a hold miss whose
+short path runs on such nets alone stays (P19f, P20c's clock tree stage), and the
+cells that P19c's and earlier builds' repairs put on long paths stay in those
+databases; the clock group moves read placement parasitics and a bound on the hold
+that they leave, and they move a whole gate's or leaf's registers, not a register
+alone; the two path loops of `flow/clock_skew.tcl` repeat one another; a merge
 node's free slot is clocked whenever its input offers an entry, also while the
 credit holds the entry back; the top's wires over the tiles on M6 and M7
 couple to the tiles' own wires, which neither the tile's views nor the top's
@@ -250,7 +270,7 @@ procedures of the ECO in `flow/last_eco_top.tcl`, and the kit's Liberty list in
 `scripts/flat_timing.tcl`, `scripts/view_agreement.tcl` and
 `scripts/top_agreement.tcl`; the read-back checks of the hand-off views repeat a
 small requirement procedure in an sta and an OpenROAD script; the last ECO's retry
-on a pin without access (DRT-1231) has not been exercised; its hold repair runs after
+on a pin without access (DRT-1231), first exercised in P19f, left 562 violations; its hold repair runs after
 its setup repair without the setup margin, so a round can end under that margin; it
 leaves buffer removal to the timing ECO, since the resizer crashed weighing one in
 P12g; its swap of a launch register checks that register's functional hold alone.
