@@ -31,20 +31,28 @@
 # A move may not take the hold slack of a path between groups under
 # clock_skew_hold_keep ps at either corner: a later group loses its step on
 # the paths that end at it, an earlier one on the paths that start at it.
-# Without that bound (first build of run P20a) 331 groups moved later, the
-# hold repair then padded the short branches of long paths into them with
-# delay cells of 130 to 200 ps at SS, and the stage ended at -230.5 ps in
-# the heap, where the same stage without moves had ended at -186.2 ps on
-# one such path (run P19c). Scan inputs are left out of the hold bound,
-# since their links end at the scan input alone and take hold cells of
-# their own. Hold is repaired after this step.
+# Without that bound (run P20a) 331 groups moved later, the hold repair then
+# padded the short branches of long paths into them with delay cells of 130
+# to 200 ps at SS, and the stage ended at -230.5 ps in the heap, where the
+# same stage without moves had ended at -186.2 ps on one such path (run
+# P19c). At 5 ps (runs P20b and P20c) the leaves that clock the merge
+# leaves' head registers, at -111 to -139 ps of capture slack before the
+# stage's repair and 32 to 40 ps of hold, moved one to three steps of 24
+# to 30 ps, most of them one, since a further step would have left less
+# hold than the bound, and the heads' routed paths from the leaves' output
+# registers ran at -75.5 ps with 90 ps of skew (P20c). The hold repair now keeps off the nets of
+# setup-critical drivers (hold_repair.tcl), so the bound lets a move leave
+# up to 30 ps of hold to it, a little under one delay cell at FF. Scan
+# inputs are left out of the hold bound, since their links end at the scan
+# input alone and take hold cells of their own. Hold is repaired after this
+# step.
 
 set clock_skew_window  40.0
 set clock_skew_gain     3.0
-set clock_skew_steps      3
+set clock_skew_steps      5
 set clock_skew_reach     40.0
-set clock_skew_rounds     4
-set clock_skew_hold_keep  5.0
+set clock_skew_rounds     6
+set clock_skew_hold_keep -30.0
 set clock_skew_hold_window 40.0
 
 # Flop clock pins below an instance's output, through buffers only
