@@ -188,3 +188,37 @@ it to: the global route stage does not repair hold at the top.
 
 P20c's Vt recovery, timing ECO and last ECO rounds were started in its checkout
 (``make top-last-eco``).
+
+P20d: a looser hold bound
+=========================
+
+At the 5 ps bound the leaves that clock the merge leaves' heads, at -111 to -139 ps
+of capture slack before the stage's repair and 32 to 40 ps of hold, moved one to
+three steps of 24 to 30 ps (most of them one), since a further step would have left
+less hold than the bound. With the hold repair off the setup-critical nets, the
+bound now lets a move leave up to 30 ps of hold to the repair, in six rounds of at
+most five steps a group (commit ``26334fc``). P20d is the clock tree stage of that
+commit on P19c's placement:
+
+.. table:: Clock tree stage, P20c and P20d (functional, SS, placement parasitics)
+
+   ====================================  ============  ============
+   Figure                                P20c          P20d
+   ====================================  ============  ============
+   Group moves (earlier among them)      99            394 (27)
+   Setup repair, start                   -122.4        -116.8
+   Setup repair, end                     -47.2         -47.1
+   Same, TNS (endpoints)                 -497 (46)     -384 (19)
+   Nets kept from the delay cells        25,002        25,178
+   Nets kept from the buffers            10,170        9,949
+   Scan inputs given buffers             1,011         876
+   Hold cells, HB4xp67 and BUFx2         2,781, 44     3,214, 40
+   Hold at the stage's end (FF)          -32.1         -31.4
+   Stage's end, worst functional path    -45.4         -44.5
+   Endpoints below zero at the end       72            19
+   Leaves' output registers, worst       -13.4         +4.1
+   Leaves' heads, worst                  +4.2          +4.5
+   ====================================  ============  ============
+
+At P20d's stage end the only setup misses are 19 of the middle nodes' output
+registers.

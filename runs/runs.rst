@@ -141,11 +141,14 @@ extracted. Empty cells were not measured.
    P19d  tks_top   timing ECO, stop                             RSZ-0074                 ``p20_closure.rst``
    P19e  tks_top   timing ECO          -211.4  -10.30  +4.0               0              ``p20_closure.rst``
    P19f  tks_top   timing ECO          -31.8   -1.405  -23.4              0              ``p20_closure.rst``
+   P19f  tks_top   last ECO, stop                                         562            ``p20_closure.rst``
    P20a  tks_top   clock tree          -230.5                                            ``p20_closure.rst``
    P20b  tks_top   clock tree          -199.5                                            ``p20_closure.rst``
    P20b  tks_top   global route        -93.8   -6.005  -50.6    0                        ``p20_closure.rst``
    P20c  tks_top   clock tree          -45.4           -32.1                             ``p20_closure.rst``
    P20c  tks_top   global route        -73.2   -6.766  -39.0    0                        ``p20_closure.rst``
+   P20c  tks_top   routed, extracted   -75.6   -5.952  -56.3              0              ``p20_closure.rst``
+   P20d  tks_top   clock tree          -44.5           -31.4                             ``p20_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
