@@ -186,8 +186,24 @@ output register; and the leaves' output registers (39, -21.1 ps); seven slew
 misses to 384 ps. Hold is repaired by the timing ECO, which the top's flow leaves
 it to: the global route stage does not repair hold at the top.
 
-P20c's Vt recovery, timing ECO and last ECO rounds were started in its checkout
-(``make top-last-eco``).
+P20c's Vt recovery took 35 minutes. Its timing ECO (26 minutes) moved the tile
+branch 17 ps later (the tiles' registers had come 21.5 ps early), took out 70 hold
+buffers, kept 25,074 and 10,234 nets from its two hold passes, split 321 scan inputs
+and put in 2,862 delay cells and 173 buffers, and routed every signal net again
+with 0 violations. Its extraction, read by the last ECO's first round:
+
+.. code-block:: text
+
+   Routed and extracted, before the stage, scan_en held at 0
+   corner       setup ps setup tns ps      hold ps  hold tns ps
+   SS              -98.7      -5119.1         -4.0         -4.7
+   FF              234.7          0.0        -24.5        -26.8
+
+Setup fell from -75.5 to -98.7 ps, the misses now led by middle node 0's output
+registers (-46 to -99 ps over more than 20 bits). Their paths were not read: the
+ECO's repairs, its tile branch delay and its full reroute of the signal nets are
+the changes that could have moved them. Eight hold endpoints stand
+under 5 ps, the worst the same SRAM read address (-24.5 ps).
 
 P20d: a looser hold bound
 =========================
@@ -221,4 +237,7 @@ commit on P19c's placement:
    ====================================  ============  ============
 
 At P20d's stage end the only setup misses are 19 of the middle nodes' output
-registers.
+registers. Its global route had no overflow, and its repair rounds went from -92.2
+ps to -38.2 and -22.0 ps (TNS -409 ps), hold -33.0 ps at FF, on 452,587 um, with six
+slew misses to 362 ps (the banks' threshold registers' bit 11 and tile 6's reset
+input), against P20c's -73.2 ps (TNS -6,766 ps).

@@ -148,7 +148,10 @@ extracted. Empty cells were not measured.
    P20c  tks_top   clock tree          -45.4           -32.1                             ``p20_closure.rst``
    P20c  tks_top   global route        -73.2   -6.766  -39.0    0                        ``p20_closure.rst``
    P20c  tks_top   routed, extracted   -75.6   -5.952  -56.3              0              ``p20_closure.rst``
+   P20c  tks_top   Vt recovery         -75.5   -5.984  -56.1              0              ``p20_closure.rst``
+   P20c  tks_top   timing ECO          -98.7   -5.119  -24.5              0              ``p20_closure.rst``
    P20d  tks_top   clock tree          -44.5           -31.4                             ``p20_closure.rst``
+   P20d  tks_top   global route        -22.0   -0.409  -33.0    0                        ``p20_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
