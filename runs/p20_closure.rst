@@ -241,3 +241,30 @@ registers. Its global route had no overflow, and its repair rounds went from -92
 ps to -38.2 and -22.0 ps (TNS -409 ps), hold -33.0 ps at FF, on 452,587 um, with six
 slew misses to 362 ps (the banks' threshold registers' bit 11 and tile 6's reset
 input), against P20c's -73.2 ps (TNS -6,766 ps).
+
+P20d routed with 0 violations after seven iterations (19,924, 2,890, 2,324, 53, 6,
+6, 0; 22.5 minutes on eight threads) on 353,847 um of wire. Extracted:
+
+.. code-block:: text
+
+   routed, scan_en held at 0
+   corner       setup ps setup tns ps      hold ps  hold tns ps
+   SS              -42.6       -853.0        -32.0      -2146.5
+   FF              220.3          0.0        -49.8      -8187.2
+
+This is the best routed top of release 1.1 before its ECO (P19c: -60.3 ps, TNS
+-6,892 ps; P20c: -75.6 ps, -5,952 ps). The setup misses: the middle nodes' output
+registers (33 endpoints, -42.6 ps), the leaves' heads (35, -16.7 ps), the middle
+nodes' heads (8, -14.0 ps), two tiles' ``out_ready`` inputs (-12.9 ps), two SRAM
+read address pins of heap level 4 (-7.6 ps), a middle node's ``head_stale`` (-5.8
+ps) and level 3's pending gate enable (-2.9 ps); five slew misses to 350 ps. Hold
+is left to the timing ECO. P20d's Vt recovery, timing ECO and last ECO rounds
+were started in its checkout (``make top-last-eco``).
+
+Not run
+=======
+
+The last ECO rounds of P20c and P20d to their end, P20d's Vt recovery and timing
+ECO (running when this record was written), the top's sign-off, flat timing, the agreement checks and the hand-off views.
+The paths of P20c's ECO result were not read. ``make signoff`` from a clean
+checkout. No rerun of the bench or function checks: this run changed no RTL.

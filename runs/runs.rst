@@ -152,6 +152,7 @@ extracted. Empty cells were not measured.
    P20c  tks_top   timing ECO          -98.7   -5.119  -24.5              0              ``p20_closure.rst``
    P20d  tks_top   clock tree          -44.5           -31.4                             ``p20_closure.rst``
    P20d  tks_top   global route        -22.0   -0.409  -33.0    0                        ``p20_closure.rst``
+   P20d  tks_top   routed, extracted   -42.6   -0.853  -49.8              0              ``p20_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.

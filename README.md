@@ -184,7 +184,7 @@ The figures that release 1.1 has reached are listed below.
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
 | Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c, P20c); its timing ECO runs through (P19e, P19f on P19c's database), and the last ECO's first round on P19f's result stopped on 562 violations after a retry on a pin without access (DRT-1231) | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c, P19f, P20c |
 | Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c, -73.2 ps and -39.0 ps on 452,325 um in P20c, -22.0 ps and -33.0 ps on 452,587 um in P20d | runs P19b, P19c, P20c, P20d |
-| Top of the mended RTL, routed and extracted, func | met | missed: P20c -75.6 ps setup (SS, TNS -5,952 ps, all in the merge nodes), -36.8 ps hold (SS), -56.3 ps (FF), seven slew misses (to 384 ps); P19c -60.3 ps (TNS -6,892 ps), -37.9 ps, -38.6 ps, three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in all three | runs P19b, P19c, P20c |
+| Top of the mended RTL, routed and extracted, func | met | missed: P20d -42.6 ps setup (SS, TNS -853 ps, all but five endpoints in the merge nodes), -32.0 ps hold (SS), -49.8 ps (FF), five slew misses (to 350 ps); P20c -75.6 ps setup (SS, TNS -5,952 ps, all in the merge nodes), -36.8 ps hold (SS), -56.3 ps (FF), seven slew misses (to 384 ps); P19c -60.3 ps (TNS -6,892 ps), -37.9 ps, -38.6 ps, three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in all four | runs P19b, P19c, P20c, P20d |
 | Top of the mended RTL, after the timing ECO, routed and extracted, func | met | missed: P19f (on P19c's database, hold repair off setup-critical nets) -31.8 ps setup (SS, TNS -1,405 ps), +14.1 ps hold (SS), -23.4 ps (FF, two SRAM read address pins), two slew misses (321 ps); P20c -98.7 ps setup (SS), -24.5 ps hold (FF); P19e (hold repair before that change) -211.4 ps setup | runs P19e, P19f, P20c |
 | Top hold cells, clock tree stage | fit the strip | 2,781 HB4xp67_R and 44 BUFx2 in P20c, 3,460 (all HB4xp67_R) in P19c, 3,620 in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P20c, P19c, P18c, P18a, P17a |
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.49 (46.36 before the merge tree's credit per query) | bench run `workload`, quick Verilator build of the RTL of commit `c2b8641` |
@@ -197,18 +197,20 @@ The figures that release 1.1 has reached are listed below.
 | Line and branch coverage, mutants | 90%; 85% and 70% | pass, both levels; top 96.7% of all and 100% of control mutants caught (commit `4f0922b`), tile 100% and 95% (commit `a61f075`); survivors listed below | sign-off `coverage` and `mutants` of both levels |
 
 Open: release 1.1 is not signed off, as above. Its tile signs off (P18t); its top
-routes (P19b, P19c, P20c) but misses setup and hold. Its timing ECO runs through
+routes (P19b, P19c, P20c, P20d) but misses setup and hold. Its timing ECO runs through
 on P19c's database (P19f: -31.8 ps setup, -23.4 ps hold at FF), the last ECO's
 first round on that result failed in its detailed route (562 violations after a
 retry on DRT-1231). P20c's timing ECO routed at -98.7 ps setup and -24.5 ps hold
 (FF), its last ECO had not finished at this record, and P20d, whose clock group
-moves may leave hold to the repair, reached its global route at -22.0 ps and -33.0
-ps (record of P20); the top's sign-off has not run. P20c's routed misses are all in the merge
+moves may leave hold to the repair, routed at -42.6 ps setup and -49.8 ps hold
+(FF) before its ECO, whose stages had not finished at this record (record of P20);
+the top's sign-off has not run. P20c's routed misses are all in the merge
 nodes: the leaves' heads, on the ungated tree, stand about 90 ps before the
 leaves' output registers behind their gates, which launch into them, and the
 middle nodes' output registers 30 ps before the ungated `out_valid` that launches
 into them; the clock group moves of the clock tree stage stopped on their hold
-bound there. Two SRAM read address pins of heap level 4 miss hold at FF on paths
+bound there. With that bound loosened (P20d) the heads miss by 16.7 ps and the
+middle nodes' output registers by 42.6 ps. Two SRAM read address pins of heap level 4 miss hold at FF on paths
 whose every net the hold repair keeps for setup. Its SRAM clock plan is not built: a
 plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
 and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
