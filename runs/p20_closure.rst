@@ -258,8 +258,9 @@ registers (33 endpoints, -42.6 ps), the leaves' heads (35, -16.7 ps), the middle
 nodes' heads (8, -14.0 ps), two tiles' ``out_ready`` inputs (-12.9 ps), two SRAM
 read address pins of heap level 4 (-7.6 ps), a middle node's ``head_stale`` (-5.8
 ps) and level 3's pending gate enable (-2.9 ps); five slew misses to 350 ps. Hold
-is left to the timing ECO. P20d's Vt recovery, timing ECO and last ECO rounds
-were started in its checkout (``make top-last-eco``).
+is left to the timing ECO. The picture of the routed top is ``p20d_route.png``.
+P20d's Vt recovery, timing ECO and last ECO rounds were started in its checkout
+(``make top-last-eco``).
 
 Not run
 =======
