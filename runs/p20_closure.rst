@@ -205,6 +205,13 @@ ECO's repairs, its tile branch delay and its full reroute of the signal nets are
 the changes that could have moved them. Eight hold endpoints stand
 under 5 ps, the worst the same SRAM read address (-24.5 ps).
 
+P20c's first last ECO round kept 9,261 nets from its hold repair and then failed
+as P19f's had: its detailed route stopped on a pin without an access point
+(DRT-1231, the scan enable of bank 3's ``feed_score[20]`` register), and the retry
+went from 1,909 violations to 708 after four iterations and stayed there (343
+shorts, 287 end-of-line keep-outs), most of them in the merge band at y = 100 to
+120 um across x = 0 to 240 um. The stage failed after 33 minutes.
+
 P20d: a looser hold bound
 =========================
 
@@ -265,7 +272,8 @@ P20d's Vt recovery, timing ECO and last ECO rounds were started in its checkout
 Not run
 =======
 
-The last ECO rounds of P20c and P20d to their end, P20d's Vt recovery and timing
+The last ECO rounds to their end (P19f's and P20c's first rounds failed in their
+detailed route), P20d's Vt recovery and timing
 ECO (running when this record was written), the top's sign-off, flat timing, the agreement checks and the hand-off views.
 The paths of P20c's ECO result were not read. ``make signoff`` from a clean
 checkout. No rerun of the bench or function checks: this run changed no RTL.

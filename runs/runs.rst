@@ -150,6 +150,7 @@ extracted. Empty cells were not measured.
    P20c  tks_top   routed, extracted   -75.6   -5.952  -56.3              0              ``p20_closure.rst``
    P20c  tks_top   Vt recovery         -75.5   -5.984  -56.1              0              ``p20_closure.rst``
    P20c  tks_top   timing ECO          -98.7   -5.119  -24.5              0              ``p20_closure.rst``
+   P20c  tks_top   last ECO, stop                                         708            ``p20_closure.rst``
    P20d  tks_top   clock tree          -44.5           -31.4                             ``p20_closure.rst``
    P20d  tks_top   global route        -22.0   -0.409  -33.0    0                        ``p20_closure.rst``
    P20d  tks_top   routed, extracted   -42.6   -0.853  -49.8              0              ``p20_closure.rst``

@@ -201,7 +201,8 @@ routes (P19b, P19c, P20c, P20d) but misses setup and hold. Its timing ECO runs t
 on P19c's database (P19f: -31.8 ps setup, -23.4 ps hold at FF), the last ECO's
 first round on that result failed in its detailed route (562 violations after a
 retry on DRT-1231). P20c's timing ECO routed at -98.7 ps setup and -24.5 ps hold
-(FF), its last ECO had not finished at this record, and P20d, whose clock group
+(FF), and its last ECO's first round failed as P19f's did (708 violations after a
+DRT-1231 retry), and P20d, whose clock group
 moves may leave hold to the repair, routed at -42.6 ps setup and -49.8 ps hold
 (FF) before its ECO, whose stages had not finished at this record (record of P20);
 the top's sign-off has not run. P20c's routed misses are all in the merge
