@@ -157,8 +157,8 @@ repaired setup to -16.4 ps on estimates and inserted no hold buffer, since both
 hold misses have every net kept. Its detailed route stopped on a pin without an
 access point (DRT-1231, a feeder register's scan enable), and the retry, which
 destroys the wires of every net of that cell, left 562 violations (269 shorts, 218
-end-of-line keep-outs, 34 spacing), most of them in the merge band at y = 112 to
-114 um, so the round failed. Its DRC report was read for types and places only.
+end-of-line keep-outs, 34 spacing), 312 of them in the merge band (y above 100
+um), so the round failed. Its DRC report was read for types and places only.
 
 P20c: routed
 ============
@@ -209,8 +209,8 @@ P20c's first last ECO round kept 9,261 nets from its hold repair and then failed
 as P19f's had: its detailed route stopped on a pin without an access point
 (DRT-1231, the scan enable of bank 3's ``feed_score[20]`` register), and the retry
 went from 1,909 violations to 708 after four iterations and stayed there (343
-shorts, 287 end-of-line keep-outs), most of them in the merge band at y = 100 to
-120 um across x = 0 to 240 um. The stage failed after 33 minutes.
+shorts, 287 end-of-line keep-outs), 662 of them in the merge band (y above 100
+um). The stage failed after 33 minutes.
 
 P20d: a looser hold bound
 =========================
