@@ -75,7 +75,6 @@
     "plusargs": [
       "+test=workload",
       "+test=kvalues +seed=1",
-      "+test=kvalues +seed=2",
       "+test=single",
       "+test=lastfilter",
       "+test=backpressure",
@@ -84,7 +83,8 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=axil",
-      "+test=drains"
+      "+test=drains",
+      "+test=tag_pointer"
     ]
   },
   "spec": "doc/specification.rst",

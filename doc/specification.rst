@@ -255,6 +255,13 @@ six seeded draws of the traffic: Q_K 127 on two tags, then k 100 on four, then a
 k 127 on two other tags, every bank sending one
 beat per cycle whenever it holds a credit, each beat of one of the tags at random,
 150 to 250 beats per bank and tag, with scores uniformly random over 0 to 0xFFFF.
+The bench's ``tag_pointer`` run sends the same rows and scores on six draws, fills
+of two queries at Q_K 127 on tags 1 and 2 and then on tags 3 and 0, with every bank
+choosing the tag of each beat by a pointer over the four tags: the beat is of the
+first started tag at or after the pointer that still has beats, and the pointer
+then moves to a random tag or to the next one with equal chance, so tag 1 takes
+about three beats in four of tags 1 and 2. The block misses the bound on that
+traffic.
 
 .. table:: Heap insertion rate
 
@@ -267,6 +274,9 @@ beat per cycle whenever it holds a credit, each beat of one of the tags at rando
    queries         in the last fill of each draw
    Random, four    first 400 updates                    0.95 per cycle     0.998 to 1.000
    queries
+   Pointer, two    first 254 updates, in both fills of  0.95 per cycle     missed: 0.749
+   queries         each draw                                               to 0.969 and
+                                                                           0.778 to 0.934
    Overtaking      B's first insertion after its first  32 cycles          23 cycles
                    beat
    Overtaking      insertions while both queries work   0.95 per cycle     1.000

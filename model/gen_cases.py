@@ -99,6 +99,23 @@ def single(run_seed):
     return queries
 
 
+# Tag pointer: in each draw, fills of two queries at k 127 on tags 1 and 2 and
+# then on tags 3 and 0. A draw's rows and its first two streams are those of
+# the same draw of fill().
+POINTER_DRAWS = 6
+
+
+def tag_pointer(run_seed):
+    queries = []
+    for index in range(POINTER_DRAWS):
+        draw = POINTER_DRAWS * (run_seed - 1) + index + 1
+        rng = random.Random(draw)
+        spread = lambda: [rng.randint(150, 250) for _ in range(model.NUM_BANKS)]
+        for position, tag in enumerate([1, 2, 3, 0]):
+            queries.append(query(tag, 127, spread(), seed_of(draw, position)))
+    return queries
+
+
 def lastfilter(run_seed):
     rng = random.Random(run_seed)
     queries = []
@@ -213,7 +230,8 @@ RUNS = [("workload", 1, workload),
         ("cfg_reset", 1, cfg_reset),
         ("both_resets", 1, both_resets),
         ("axil", 1, axil),
-        ("drains", 1, drains)]
+        ("drains", 1, drains),
+        ("tag_pointer", 1, tag_pointer)]
 
 REPEATS = {"drains": DRAIN_REPEATS}
 

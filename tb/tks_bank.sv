@@ -31,6 +31,7 @@ module tks_bank #(
   input  logic              send_enable,
   input  logic [7:0]        gap_percent,
   input  logic              mix_random,
+  input  logic              mix_pointer,
   input  logic [31:0]       mix_seed,
   input  logic              bank_filter,
   input  logic [7:0]        nocredit_request,
@@ -100,6 +101,7 @@ module tks_bank #(
   logic [31:0]      mix_state;
   logic [31:0]      mix_seed_seen;
   int               next_tag;
+  int               pointer;
 
   initial begin
     valid = 1'b0;
@@ -114,6 +116,7 @@ module tks_bank #(
     mix_state = 32'h5BD1E995 ^ (BANK * 32'h9E3779B9);
     mix_seed_seen = '0;
     next_tag = 0;
+    pointer = 0;
     for (int t = 0; t < 4; t++) begin
       rows_sent[t] = '0;
     end
@@ -226,6 +229,7 @@ module tks_bank #(
       if (mix_seed != mix_seed_seen) begin
         mix_seed_seen = mix_seed;
         mix_state = stream_state(mix_seed);
+        pointer = int'(mix_state[1:0]);
       end
 
       // beats without credit, on request, one per cycle
@@ -253,8 +257,20 @@ module tks_bank #(
         gap_state = xorshift32(gap_state);
         gap = (gap_state % 100) < gap_percent;
         if (send_enable && credits > 0 && busy != 0 && !gap) begin
-          // tag in turn, or drawn evenly from the busy tags
-          if (mix_random) begin
+          // tag from a pointer, drawn evenly from the busy tags, or in turn
+          if (mix_pointer) begin
+            for (int i = 0; i < 4; i++) begin
+              if (!send && busy[(pointer + i) % 4]) begin
+                tag = (pointer + i) % 4;
+                send = 1'b1;
+              end
+            end
+
+            // The pointer moves to a random tag or to the next one with equal
+            // chance, so of tags 1 and 2 alone tag 1 takes three beats in four.
+            mix_state = xorshift32(mix_state);
+            pointer = mix_state[2] ? int'(mix_state[1:0]) : (pointer + 1) % 4;
+          end else if (mix_random) begin
             mix_state = xorshift32(mix_state);
             pick = int'(mix_state % 32'($countones(busy)));
             for (int t = 0; t < 4; t++) begin

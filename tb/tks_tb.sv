@@ -282,6 +282,7 @@ module tks_tb;
   logic                   send_enable;
   logic [7:0]             gap_percent;
   logic                   mix_random;
+  logic                   mix_pointer;
   logic [31:0]            mix_seed;
   logic                   bank_filter;
   logic [7:0]             nocredit_request [8];
@@ -324,6 +325,7 @@ module tks_tb;
       .send_enable      (send_enable),
       .gap_percent      (gap_percent),
       .mix_random       (mix_random),
+      .mix_pointer      (mix_pointer),
       .mix_seed         (mix_seed),
       .bank_filter      (bank_filter),
       .nocredit_request (nocredit_request[b]),
@@ -1594,13 +1596,22 @@ module tks_tb;
     end
   endtask
 
+  task automatic measure_random_fill(int first, int total, string name);
+    real rate;
+    random_fill_rate(first, total, name, rate);
+    if (rate >= 0.0) begin
+      $display("FIGURE fill_random_%s_per_cycle %0.3f", name, rate);
+    end
+  endtask
+
   // Random scores on random tags, each bank drawing its tags from the first
   // query's seed. The rate is the updates after the first, up to the sum of
-  // the queries' k, over the cycles from the first update to the last.
-  task automatic measure_random_fill(int first, int total, string name);
-    int  fill;
-    int  span;
-    real rate;
+  // the queries' k, over the cycles from the first update to the last, and -1
+  // when the queries made fewer updates.
+  task automatic random_fill_rate(int first, int total, string name, output real rate);
+    int fill;
+    int span;
+    rate = -1.0;
     fill = 0;
     for (int q = first; q < first + total; q++) begin
       fill += field(q, FIELD_K);
@@ -1623,7 +1634,6 @@ module tks_tb;
     rate = real'(fill - 1) / span;
     $display("random fill %s: updates 1 to %0d in cycles %0d to %0d, %0.3f per cycle", name,
              fill, log_cycle[0], log_cycle[fill - 1], rate);
-    $display("FIGURE fill_random_%s_per_cycle %0.3f", name, rate);
     if (rate < FILL_RATE_BOUND) begin
       report($sformatf("random fill of %0d queries (%s) at %0.3f insertions per cycle, below %0.2f",
                        total, name, rate, FILL_RATE_BOUND));
@@ -2132,6 +2142,32 @@ module tks_tb;
     measure_random_fill(first, 2, $sformatf("s%0d_2_queries", draw));
     measure_random_fill(first + 2, 4, $sformatf("s%0d_4_queries", draw));
     measure_random_fill(first + 6, 2, $sformatf("s%0d_2_queries_later", draw));
+  endtask
+
+  // Fills of two queries at k 127 in each draw, on tags 1 and 2 and then on
+  // tags 3 and 0, every bank choosing the tag of each beat from its pointer.
+  // The figure is the lowest rate of the run.
+  localparam int POINTER_DRAWS = 6;
+
+  task automatic run_tag_pointer();
+    real rate;
+    real lowest;
+    lowest = 1.0;
+    mix_pointer = 1'b1;
+    for (int draw = 1; draw <= POINTER_DRAWS; draw++) begin
+      random_fill_rate(4 * (draw - 1), 2, $sformatf("pointer_s%0d_2_queries", draw), rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      random_fill_rate(4 * (draw - 1) + 2, 2, $sformatf("pointer_s%0d_2_queries_later", draw),
+                       rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    mix_pointer = 1'b0;
+    $display("FIGURE fill_2_queries_pointer_per_cycle %0.3f", lowest);
+    finish_run(cycle);
   endtask
 
   task automatic run_lastfilter();
@@ -2844,6 +2880,7 @@ module tks_tb;
     send_enable = 1'b0;
     gap_percent = '0;
     mix_random = 1'b0;
+    mix_pointer = 1'b0;
     mix_seed = '0;
     bank_filter = 1'b0;
     ready_mode = READY_ALWAYS;
@@ -2876,6 +2913,7 @@ module tks_tb;
       "both_resets":  run_both_resets();
       "axil":         run_axil();
       "drains":       run_drains();
+      "tag_pointer":  run_tag_pointer();
       default: begin
         $display("BENCH FAIL: unknown test %s", test);
         $finish;

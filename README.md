@@ -38,7 +38,9 @@ RTL (specification, section 10), which change the function:
   1.0 took the merged stream with one ready for all four heap queues, so a full
   queue stopped every query. Two and four heaps now fill at 0.958 and 1.000 insertions per cycle
   (release 1.0: 0.711 and 0.755), and at 0.969 to 1.000 under random traffic on six
-  seeds (specification, section 3.2). The tile's RTL changes with it.
+  seeds (specification, section 3.2). The tile's RTL changes with it. Traffic in
+  which each bank chooses its tags by a pointer still fills two heaps at only 0.749
+  to 0.969 insertions per cycle (bench run `tag_pointer`), which misses the bound.
 
 The bench's `workload` run sends the sustained workload as the requirement states
 it (1,000 beats of each of four queries on every bank), on which the block misses
@@ -190,6 +192,7 @@ The figures that release 1.1 has reached are listed below.
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.49 (46.36 before the merge tree's credit per query) | bench run `workload`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, two and four queries | 0.95 insertions per cycle | 0.958 and 1.000 (0.914 and 0.926 before the merge tree's credit per query) | bench run `single`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, random traffic, six seeds | 0.95 insertions per cycle | two queries 0.969 to 1.000 in the first fill of each draw and 0.984 to 1.000 in the last, four queries 0.998 to 1.000 (before: 0.82 to 0.92 and 0.94 to 0.99) | the random fills of bench run `single` (six seeded draws), on the RTL of commit `c2b8641` |
+| Heap fills, tag pointer traffic, six draws | 0.95 insertions per cycle | missed: lowest 0.749; two queries 0.749 to 0.969 in the first fill of each draw (tags 1 and 2) and 0.778 to 0.934 in the later one (tags 3 and 0), where each bank takes the tag of each beat from a pointer that moves to a random tag or to the next one with equal chance (specification, section 3.2) | bench run `tag_pointer` (six draws of seed 1) on the RTL of commit `08c6c42` |
 | Block turns in every tile | a tile sends blocks of several queries by turns | 8 insertions of a filling query ahead of another query's beat on every bank (bound 11; a tile one block late gives 16) | bench run `single` at commit `4f0922b` |
 | Follower behind a leader | its first insertion unhindered | 23 cycles after its first beat (bound 32; release 1.0: 4,816) | bench run `single` on the RTL of commit `c2b8641` |
 | Command at the cfg reset's edge | a write answered OKAY acts | every phase passes | bench run `cfg_reset` |
@@ -217,14 +220,24 @@ plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of
 and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
 east column's branch of the tree holds no point earlier than the leaves already used
 (L4/0's read clock, which launches release 1.0's worst path, stayed 27 ps late).
-In `signoff/pending`: the sustained acceptance (46.49 against 56) as a goal of the
-top's sign-off, the views'
+In `signoff/pending`: the sustained acceptance (46.49 against 56) and the heap fill
+on the tag pointer traffic (0.749 against 0.95) as goals of the top's sign-off, the
+bench run `tag_pointer`, which fails on that fill, the top's coverage and mutants,
+which the sign-off runs only when every bench run passes, the views'
 agreement checks, which have not yet passed in a `make signoff` of the rebuilt
 design, and the locked limits' load of 8.05 mW for each SRAM in the drop analysis,
 where the requirements assume 2 mW.
 
-The function misses the sustained acceptance (above). The heap fills meet 0.95 on
-the bench's six seeds (lowest 0.958), but not by construction: a cycle model of the
+The function misses the sustained acceptance (above) and the heap fill bound on the
+tag pointer traffic (lowest 0.749, bench run `tag_pointer`). While one query's
+queue at the heap is held, the other query's candidates wait in the tiles behind
+blocks of the held query, since a tile changes query only between blocks, and the
+heap's issue stage, which never serves one query in two consecutive cycles, then
+issues every second cycle. Because that run fails, the sign-off measures neither
+the top's coverage nor its mutants, and both stand open in `signoff/pending`; they
+last passed in the landing checks of commit `08c6c42`, whose RTL and bench, apart
+from that run, are those of this checkout. The heap fills meet 0.95 on the `single`
+run's six seeds (lowest 0.958), but not by construction: a cycle model of the
 fill, written to choose the design and not part of the project, put about one
 two-query fill in seven under 0.95 with three entries a node input (lowest 0.89),
 and one in 25 with four, when every tile is in the middle of a block of one query,
