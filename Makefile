@@ -400,7 +400,7 @@ top-net-names: top-eco
 
 # The last setup, slew and hold misses are mended on the routed database in
 # two rounds, each from an extraction written in a session of its own
-LAST_ECO_ENV := $(TOP_ENV) THREADS=4
+LAST_ECO_ENV := $(TOP_ENV) THREADS=8
 
 # One round: the extraction of database $(1), then the last ECO from it into $(2)
 define last_eco_round

@@ -10,14 +10,14 @@
 # the routed database, written as the final outputs write theirs (the final
 # outputs read the same figures as sign-off in run P11g), repairs slew and
 # capacitance, setup under final_setup_margin and hold under
-# final_hold_margin, legalizes only the cells that the repair adds or
-# resizes, and routes only the nets whose pins changed or moved; every
-# other wire stays. With nothing to mend it writes the database unchanged.
-# It runs in rounds, each a stage of its own: run with STAGE set to the
-# database before it, SPEF to that database's extraction, which
-# flow/extract.tcl writes in a session of its own since extraction drops the
-# router's patches from the database, and OUT to the name of the database
-# that it writes.
+# final_hold_margin, and legalizes only the cells that the repair adds or
+# resizes. The nets whose pins changed or moved get new guides, every other
+# net keeps its guide, and the signal nets are routed again along them. With
+# nothing to mend it writes the database unchanged. It runs in rounds, each
+# a stage of its own: run with STAGE set to the database before it, SPEF to
+# that database's extraction, which flow/extract.tcl writes in a session of
+# its own since extraction drops the router's patches from the database, and
+# OUT to the name of the database that it writes.
 source flow/common.tcl
 set ::clock_tree_built 1
 read_stage $::env(STAGE) $corners
@@ -28,15 +28,13 @@ source $platform/setRC.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 
 # ---------------------------------------------------------------- parameters
-# The stage's own parameters, which no earlier stage reads. Only the nets of
-# the cells that the repair adds or resizes are routed again, so the hold
-# margin allows for their wires alone. On run P11g's database one round that
+# The stage's own parameters, which no earlier stage reads. On run P11g's
+# database, with only the changed nets routed again, one round that
 # repaired setup to 0 ps left -8.3 ps at SS once routed and extracted (run
 # P12e), and one round at 10 ps left -8.8 ps (run P12f); a second round at
 # 10 ps met it (+0.8 ps, run P12h).
 set final_hold_margin     5
 set final_setup_margin    10
-set final_route_attempts  3
 
 set block  [ord::get_db_block]
 set out    $::env(OUT)
@@ -179,12 +177,45 @@ unset_case_analysis [get_ports $scan_enable]
 # slack than a BUFx2 adds at SS, as the earlier stages' do (hold_repair.tcl)
 source flow/hold_repair.tcl
 lassign [protect_setup_nets [lindex $hold_protect_bounds 1] $final_hold_margin] kept_nets scan_splits
+
+# A net is kept by its driver's worst setup slack over all of its loads, so a
+# load on a short path behind a kept net could get no hold delay at all. Each
+# load of a kept net that needs hold and has setup slack of its own for the
+# split buffer and a repair buffer (45 and 60 ps at SS) gets a buffer, which
+# the repair can pad.
+set hold_split_bound 105
+set split_candidates {}
+sta::worst_slack_cmd min
+foreach name $kept_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set slack [get_property [get_pins [$iterm getName]] slack_min]
+        if {[string is double -strict $slack] && $slack < $final_hold_margin} { lappend split_candidates $iterm }
+    }
+}
+set_case_analysis 0 [get_ports $scan_enable]
+sta::worst_slack_cmd max
+set split_loads {}
+foreach iterm $split_candidates {
+    set slack [get_property [get_pins [$iterm getName]] slack_max]
+    if {[string is double -strict $slack] && $slack >= $hold_split_bound} { lappend split_loads $iterm }
+}
+unset_case_analysis [get_ports $scan_enable]
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $split_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $hold_scan_buffer -load_pins [get_pins [$iterm getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_load_split -net_name hold_load_split_net
+}
 if {[llength $kept_nets]} { set_dont_touch [get_nets $kept_nets] }
 repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 1
 if {[llength $kept_nets]} { unset_dont_touch [get_nets $kept_nets] }
 set file [open $report a]
 puts $file [format "%-40s %10d" "nets kept from the hold repair" [llength $kept_nets]]
 puts $file [format "%-40s %10d" "scan inputs given buffers" $scan_splits]
+puts $file [format "%-40s %10d" "loads of kept nets needing hold" [llength $split_candidates]]
+puts $file [format "%-40s %10d" "loads of kept nets given buffers" [llength $split_loads]]
 close $file
 
 set locked {}
@@ -219,44 +250,26 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- route
-# The detailed router keeps every wire that stands and routes the changed
-# nets. Where it stops on a pin without an access point (DRT-1231), the
-# wires of every net of that pin's cell are destroyed too and it runs again.
+# Every signal wire but the clock nets' is taken off, and the detailed router
+# routes the design again along the guides, as the timing ECO does. With the
+# other wires kept, the router stopped on a pin without an access point
+# (DRT-1231) on a cell that the stage had not touched, in runs P19f, P20c and
+# P21b, and with the wires of that cell's nets taken off too it left 562 and
+# 708 violations (P19f, P20c).
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies
-set attempt 0
-while 1 {
-    incr attempt
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -droute_end_iter $route_end_iteration \
-            -output_drc $build/reports/${out}_drc.rpt \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
-    if {![llength $pins] || $attempt >= $final_route_attempts} {
-        error "the stage's detailed route failed in attempt $attempt: $message"
-    }
-    foreach {all pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            error "no instance for the pin without access $pin"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set file [open $report a]
-    puts $file [format "%-40s %10d" "route attempt $attempt, pins without access" [expr {[llength $pins] / 2}]]
-    close $file
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
 }
+detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build/reports/${out}_drc.rpt \
+    -verbose 1
 
 set markers [detailed_route_num_drvs]
 if {$markers} {
@@ -283,8 +296,8 @@ foreach corner $corners {
 report_functional $report "Routed and extracted, after the stage"
 set file [open $report a]
 puts $file [format "\n%-40s %10d" "cells added" $new_buffers]
-puts $file [format "%-40s %10d" "nets routed again" [llength $changed]]
-puts $file [format "%-40s %10d" "detailed route attempts" $attempt]
+puts $file [format "%-40s %10d" "nets given new guides" [llength $changed]]
+puts $file [format "%-40s %10d" "signal nets routed again" $cleared]
 puts $file [format "%-40s %10d" "launch registers swapped to SLVT" [llength $launch_swaps]]
 foreach line $launch_swaps { puts $file "  $line" }
 close $file
