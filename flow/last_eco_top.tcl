@@ -169,8 +169,12 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 # Taking buffers out is left to the timing ECO: in the second round on run
 # P11g's database the resizer crashed while it weighed a buffer's removal
-# (signal 11 in estimateSlewsAfterBufferRemoval, run P12g).
-repair_timing -setup -setup_margin $final_setup_margin -max_passes $repair_passes -skip_buffer_removal
+# (signal 11 in estimateSlewsAfterBufferRemoval, run P12g). Rebuffering is
+# left out too: it builds its trees from the incremental global route, which
+# stopped the round on a net routed to one of its two pins (RSZ-0074, run
+# P21a), and in run P21b every rebuffering attempt failed (RSZ-0075).
+repair_timing -setup -setup_margin $final_setup_margin -max_passes $repair_passes -skip_buffer_removal \
+    -skip_buffering
 set launch_swaps [swap_launch_registers $final_setup_margin $final_hold_margin]
 unset_case_analysis [get_ports $scan_enable]
 # The hold repair keeps off the nets whose driver has less functional setup
