@@ -154,6 +154,18 @@ extracted. Empty cells were not measured.
    P20d  tks_top   clock tree          -44.5           -31.4                             ``p20_closure.rst``
    P20d  tks_top   global route        -22.0   -0.409  -33.0    0                        ``p20_closure.rst``
    P20d  tks_top   routed, extracted   -42.6   -0.853  -49.8              0              ``p20_closure.rst``
+   P21a  tks_tile  sign-off (PASS)     +4.9    0.0     +7.8               0    1,910     ``p21_closure.rst``
+   P21a  tks_top   detailed placement  -38.6   -2.174                                    ``p21_closure.rst``
+   P21a  tks_top   clock tree          -47.1           -31.4                             ``p21_closure.rst``
+   P21a  tks_top   global route        -49.4   -2.017  -22.0    0                        ``p21_closure.rst``
+   P21a  tks_top   routed, extracted   -27.8   -0.897  -51.7              0              ``p21_closure.rst``
+   P21a  tks_top   Vt recovery         -27.8           -48.1              0              ``p21_closure.rst``
+   P21a  tks_top   timing ECO          -33.6   -0.981  -10.3              0              ``p21_closure.rst``
+   P21b  tks_top   timing ECO          -43.3   -1.746  -7.4               0              ``p21_closure.rst``
+   P21b  tks_top   last ECO, stop                                         470            ``p21_closure.rst``
+   P21b  tks_top   last ECO, round 1   -38.7   -0.556  +4.6               0              ``p21_closure.rst``
+   P21a  tks_top   last ECO, round 1   -26.7   -0.415  +5.7               0              ``p21_closure.rst``
+   P21a  tks_top   last ECO, round 2   -20.9   -0.242  +5.6               0              ``p21_closure.rst``
    ====  ========  ==================  ======  ======  =======  ========  ===  ========  ===========================
 
 Area is the standard-cell area of the level's own logic, without macros and taps.
@@ -206,6 +218,12 @@ tile in the outline of RTL freeze, signed off with ``--record`` at commit
 ``82fbea6``. P18b is the top placed on P18t's placed tile with four entries a merge
 node input, P18c the top of commit ``82fbea6`` on P18t's final views; their
 placement figures are functional.
+P21a is both levels built from an empty build folder, its top's figures
+functional; its tile sign-off is run without ``--record``, and its clock tree figure
+is the stage's setup repair at its end (P20d's row gives the stage's end). P21b is the timing ECO and the last ECO's
+first round run on P21a's routed database without its Vt recovery; its last ECO
+stopped on 470 violations after a retry in the same session before the stage
+routed every signal net again, and its round 1 row is that stage's.
 P14f's figures are functional, the clock tree's read on its database with placement
 parasitics, where P13b's clock tree database reads -64.2 ps, -14.4 ns and -63.4 ps.
 The P9d setup figure is the functional one at SS on a trial global route of the tree's

@@ -23,7 +23,7 @@ Figures come from the runs named in `runs/runs.rst`. Figures of the top rest on 
 SRAMs' typical-only Liberty and are estimates.
 
 The checkout holds release 1.1, which has not signed off yet (second table, records
-`runs/p14_closure.rst` to `runs/p20_closure.rst`). It mends three defects of the
+`runs/p14_closure.rst` to `runs/p21_closure.rst`). It mends three defects of the
 RTL (specification, section 10), which change the function:
 
 - A START or ABORT that the register file accepts at the cfg edge where the cfg
@@ -82,52 +82,25 @@ changes both levels from synthesis or the power grid on:
   weighs the best setup slack among a net's loads (`flow/hold_repair.tcl`).
 - The timing ECO takes surplus hold buffers out through the database, keeps the
   register tree's delay buffers, and leaves the new guides' repair to the last ECO.
+- The last ECO routes every signal net again along the guides, in place of the
+  changed nets alone, gives each load of a kept net that needs hold and has setup
+  slack of its own a buffer, which the hold repair may pad, and leaves rebuffering
+  out of its setup repair.
 
-What release 1.1 has reached. The tile of the merge tree's credit per query, in the
-outline of RTL freeze, signs off with `SIGNOFF PASS tks_tile: 26 passed` (run P18t,
-built from the tile inputs of commit `7e96faf`, signed off with `--record` at
-`82fbea6`; record `runs/p18_closure.rst`), and its floorplan check, scan flush and
-reset X check pass with their failing cases on its placed netlist. The top of
-release 1.1 does not sign off. On
-release 1.0's RTL its best build routes with no DRC at -64.0 ps of setup and -11.7 ps
-of hold (run P15c, commit `e9d6827`), and then its timing ECO's full reroute and
-its last ECO's detailed route fail (record `runs/p15_closure.rst`). With the mended
-RTL it has no routed database: the first build stopped in the clock tree stage,
-whose hold repair put 7,371 buffers in and whose legalization then failed on 804
-cells in the feeder strip (run P16a, DPL-0036), and the second build, with a wider
-legalization, scattered the strip's cells (HPWL +28%) and its first global route
-stopped on 316,301 units of overflow (run P16b, record `runs/p16_closure.rst`).
-Run P17 (record `runs/p17_closure.rst`, commits `0230232` and `4330223`) brought
-the strip's hold cells from 4,255 to 1,412 by leading the strip's gated registers
-20 ps ahead of the mean and repairing hold with the kit's HB4xp67 delay cells
-(4,523 hold cells in all, against 10,743), and opened the tile's M6 between its
-straps to the top's horizontal wires, since the tile blocked M6 whole and M7 is
-vertical. The top's first global route still stopped: on 115,999 units of
-overflow with M6 blocked (P17a) and on 24,413 with it open (P17b), along the
-strip and the tiles' south pins, where the placer leaves heap logic (the design
-stands at 62.2% of the free core; the mended merge nodes doubled the merge
-tree). Run P18 (record `runs/p18_closure.rst`) cleared the strip of every cell
-that does not serve a bank set, by placing those cells again with the strip
-blocked: on P17b's netlist the first global route's overflow fell from 24,413 to
-318, and the route still stopped (P18a). The top of the merge tree with a credit
-per query (three entries a node input, 2,160 um2 in a standalone synthesis against
-P17's 2,073 um2) and of P18t's views places at -45.8 ps with a quick route
-overflow of 1,645, 74 of it in the merge band (P18c, commit `82fbea6`). P18c's
-clock tree stage meets hold with 3,620 hold cells and ends at -123.3 ps of setup on
-the merge nodes' clock gate enables, and its first global route stopped on 155 units
-of overflow in the strip, at the tiles' south pins, over the tile row on M7 and in
-the band. Run P19 (record `runs/p19_closure.rst`) compares every pair of a merge
-node's candidates from its registers and loads the node's head through an enable,
-neither of which moves a cycle (all twelve bench runs give the same output), and
-walks the scan chains by row bands, which took the scan wire in the strip from
-28,121 to 5,737 um. Its builds route: P19b (commit `e504722`) had no overflow in
-its first global route and no violation after detailed routing, at -114.1 ps of
-setup and -64.4 ps of hold once extracted, and P19c (commit `2382067`, the head
-through an enable) routes with no violation either and reads -60.3 ps of setup and
--38.6 ps of hold once extracted, the best routed top of release 1.1. P19c's timing
-ECO, which keeps the other nets' global routes since commit `2a5dcef`, stopped at
-its first removal of a surplus hold buffer on GRT-0703 inside that incremental
-route, as P12c had. The SRAM clock plan is not built (below).
+What release 1.1 has reached. Both levels were built from an empty build folder
+with the flow of commit `87561c2` (run P21a, record `runs/p21_closure.rst`). The
+tile signs off with `SIGNOFF PASS tks_tile: 27 passed`, with the same figures as
+run P18t. The top does not sign off: it routes with no violation at every stage,
+meets hold and every slew and capacitance limit, and misses setup at SS by 20.9 ps
+after its second last ECO round (TNS -241.6 ps), in merge leaf 0's loop from its
+output register to its candidate registers and in middle node 0's `out_valid` into
+its output register. Its sign-off, run as `make signoff` runs it on that database,
+ends `SIGNOFF FAIL tks_top (not signed off): 23 passed; failed: slack`, with the
+bench, gate simulation, coverage, mutants and goals open on the `tag_pointer` run
+and the sustained acceptance (below); every other check passes, hold in both modes
+at every corner among them. The runs of release 1.1 are recorded in
+`runs/p14_closure.rst` to `runs/p21_closure.rst` and listed in `runs/runs.rst`;
+the SRAM clock plan is not built (below).
 
 The figures of release 1.0 are listed below. Its bench figures come from release
 1.0's own bench, except the sustained acceptance, which is measured on release
@@ -169,7 +142,7 @@ The figures that release 1.1 has reached are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 26 passed, on the tile of the merge tree's credit per query | run P18t (P16t, P14a: PASS on the tile before it) |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 passed, on the tile of the merge tree's credit per query | run P21a, built from an empty build folder with the same figures as P18t (P18t: PASS, 26 passed; P16t, P14a: PASS on the tile before it) |
 | Tile setup, routed | met at SS | +4.9 ps (SS), +248.2 ps (TT), +330.3 ps (FF) | run P18t (P14a: +19.2 ps at SS) |
 | Tile hold, routed | met | +7.8 ps (FF), +16.4 ps (TT), +28.2 ps (SS) | run P18t (P14a: +5.4 ps at FF) |
 | Tile static IR drop | 1.0% | 0.19% | run P18t (P14a: 0.22% VDD, 0.20% VSS) |
@@ -178,16 +151,20 @@ The figures that release 1.1 has reached are listed below.
 | Tile Vt mix | SLVT at most 35%, RVT at least 30% | 1.1% SLVT, 32.0% RVT | the Vt recovery stage of run P18t |
 | Tile scan chains | 1,500 flip-flops or fewer | 904, 904, 903 | run P18t |
 | Spare cells | stated | tile 88 in 8 groups, top 308 in 28 | runs P14a, P14b |
-| Tile views against flat timing | within 5 ps | within 3.2 ps (SS and FF, func and shift) | run P14m, release 1.0's databases |
+| Tile views against flat timing | within 5 ps | missed on run P21a's databases: 24 of 312 pin checks near zero slack at SS and 48 of 1,672 at FF (func) differ by more than 5 ps, up to 41.4 ps (setup at `out_ready`, where the view is pessimistic) and 9.1 ps at FF (hold at the scan inputs, where it is optimistic); shift within 2.2 ps; release 1.0's databases agreed within 3.2 ps (P14m) | `make view-agreement`, run P21a |
 | Top view against its netlist | within 5 ps | within 4.1 ps (three drivers, SS and FF, func and shift) | run P14m, release 1.0's databases |
-| Bank registers outside their spans | none | 0 of 1,288 (release 1.0: 99) | runs P14g and P14b, placement to the routed database |
+| Bank registers outside their spans | none | missed: 53 cells of the bank sets outside their spans in the final database, 32 of them after placement (up to 0.70 um there), and repeaters that the repairs put on the sets' nets up to 98.3 um outside; P14b had 0 of 1,288 (release 1.0: 99) | `make top-check-banks` on run P21a's databases |
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
 | Top, after the timing ECO | met | -177.3 ps setup (SS), -10.0 ps hold (SS) | run P15c |
-| Top sign-off | SIGNOFF PASS | not reached: on release 1.0's RTL the last ECO's detailed route stopped on 907 violations (P15c); with the mended RTL the clock tree stage's legalization failed (P16a) and the first global route overflowed (P16b: 316,301; P17a: 115,999; P17b, with the tile's M6 open: 24,413; P18a, with the strip cleared: 318; P18c, on the merge tree's credit per query: 155); with the scan chains walked by row bands it routes (P19b, P19c, P20c); its timing ECO runs through (P19e, P19f on P19c's database), and the last ECO's first round on P19f's result stopped on 562 violations after a retry on a pin without access (DRT-1231) | runs P15c, P16a, P16b, P17a, P17b, P18a, P18c, P19b, P19c, P19f, P20c |
-| Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c, -73.2 ps and -39.0 ps on 452,325 um in P20c, -22.0 ps and -33.0 ps on 452,587 um in P20d | runs P19b, P19c, P20c, P20d |
-| Top of the mended RTL, routed and extracted, func | met | missed: P20d -42.6 ps setup (SS, TNS -853 ps, all but five endpoints in the merge nodes), -32.0 ps hold (SS), -49.8 ps (FF), five slew misses (to 350 ps); P20c -75.6 ps setup (SS, TNS -5,952 ps, all in the merge nodes), -36.8 ps hold (SS), -56.3 ps (FF), seven slew misses (to 384 ps); P19c -60.3 ps (TNS -6,892 ps), -37.9 ps, -38.6 ps, three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in all four | runs P19b, P19c, P20c, P20d |
-| Top of the mended RTL, after the timing ECO, routed and extracted, func | met | missed: P19f (on P19c's database, hold repair off setup-critical nets) -31.8 ps setup (SS, TNS -1,405 ps), +14.1 ps hold (SS), -23.4 ps (FF, two SRAM read address pins), two slew misses (321 ps); P20c -98.7 ps setup (SS), -24.5 ps hold (FF); P19e (hold repair before that change) -211.4 ps setup | runs P19e, P19f, P20c |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF FAIL tks_top (not signed off): 23 passed; failed: slack` (setup at SS in func, -20.9 ps at middle node 0's output register, 28 endpoints, -241.6 ps in all); open: bench, gatesim, coverage and mutants (the `tag_pointer` run), goals (sustained acceptance, pointer fill); DRC, LVS, routing, drop (1.35% VDD, 1.74% VSS), hold and the rest pass. Earlier builds of release 1.1 stopped before sign-off (P16a to P20d, records of P16 to P20) | run P21a, `signoff run signoff/tks_top.toml -j 8 --record` on its second last ECO round |
+| Top flat timing, both netlists | met at SS and FF | missed: func SS setup -20.9 ps (TNS -241.7 ps), hold +14.2 ps; func FF setup +226.2 ps, hold +0.2 ps; shift SS hold +27.2 ps, shift FF hold +7.7 ps | `make flat-timing`, run P21a |
+| Top static IR drop, power, Vt mix | 2.0%; stated; SLVT at most 35%, RVT at least 30% | 1.35% (VDD), 1.74% (VSS); 79.2 mW on the sustained workload with each tile at 1.71 mW; top 2.9% SLVT and 35.7% RVT, block 1.7% and 33.3% | sign-off and `make vt-mix`, run P21a |
+| Top scan flush and reset X check, final netlists | every chain; no X after reset | pass | run P21a's own checks |
+| Top of the mended RTL, global route | no overflow | none in the first route (P18c: 155); after the repair rounds -146.6 ps setup (SS) and -69.8 ps hold (FF) on 506,668 um in P19b, -61.7 ps and -54.1 ps on 445,533 um in P19c, -73.2 ps and -39.0 ps on 452,325 um in P20c, -22.0 ps and -33.0 ps on 452,587 um in P20d, -49.4 ps and -22.0 ps in P21a (from the same clock tree as P20d) | runs P19b, P19c, P20c, P20d, P21a |
+| Top of the mended RTL, routed and extracted, func | met | missed: P21a -27.8 ps setup (SS, TNS -897 ps), -31.3 ps hold (SS), -51.7 ps (FF), three slew misses (to 366 ps); P20d -42.6 ps setup (SS, TNS -853 ps, all but five endpoints in the merge nodes), -32.0 ps hold (SS), -49.8 ps (FF), five slew misses (to 350 ps); P20c -75.6 ps setup (SS, TNS -5,952 ps, all in the merge nodes), -36.8 ps hold (SS), -56.3 ps (FF), seven slew misses (to 384 ps); P19c -60.3 ps (TNS -6,892 ps), -37.9 ps, -38.6 ps, three slew misses (to 355 ps); P19b -114.1 ps, -64.4 ps, -56.7 ps; 0 violations after detailed routing in all four | runs P19b, P19c, P20c, P20d |
+| Top of the mended RTL, after the timing ECO, routed and extracted, func | met | missed: P21a (after its Vt recovery) -33.6 ps setup (SS, TNS -981 ps), -10.3 ps hold (FF, one SRAM read address pin), no slew miss; P19f (on P19c's database, hold repair off setup-critical nets) -31.8 ps setup (SS, TNS -1,405 ps), +14.1 ps hold (SS), -23.4 ps (FF, two SRAM read address pins), two slew misses (321 ps); P20c -98.7 ps setup (SS), -24.5 ps hold (FF); P19e (hold repair before that change) -211.4 ps setup | runs P21a, P19e, P19f, P20c |
+| Top of the mended RTL, after the last ECO, routed and extracted, func | met | missed: -20.9 ps setup (SS, TNS -241.6 ps, 66 endpoints under 10 ps), hold met (+14.2 ps SS, +5.6 ps FF), no slew or capacitance miss, after two rounds (first round: -26.7 ps, TNS -415 ps) | run P21a |
 | Top hold cells, clock tree stage | fit the strip | 2,781 HB4xp67_R and 44 BUFx2 in P20c, 3,460 (all HB4xp67_R) in P19c, 3,620 in P18c; 1,320 of P18a's 4,380 and 1,412 of P17a's 4,523 in the strip (P16b: 10,743 buffers, 4,255 in the strip) | runs P20c, P19c, P18c, P18a, P17a |
 | Sustained acceptance | at least 56 scores per cycle on the sustained workload | missed: 46.49 (46.36 before the merge tree's credit per query) | bench run `workload`, quick Verilator build of the RTL of commit `c2b8641` |
 | Heap fills, two and four queries | 0.95 insertions per cycle | 0.958 and 1.000 (0.914 and 0.926 before the merge tree's credit per query) | bench run `single`, quick Verilator build of the RTL of commit `c2b8641` |
@@ -199,33 +176,24 @@ The figures that release 1.1 has reached are listed below.
 | AXI4-Lite readies in a cfg reset | low while the register file is in reset | low from the reset's entry; a START and a read raised at each edge from three before it to six after are taken after the reset and act | bench run `cfg_reset` at commit `bbf3e1f` |
 | Line and branch coverage, mutants | 90%; 85% and 70% | pass, both levels; top 96.7% of all and 100% of control mutants caught (commit `4f0922b`), tile 100% and 95% (commit `a61f075`); survivors listed below | sign-off `coverage` and `mutants` of both levels |
 
-Open: release 1.1 is not signed off, as above. Its tile signs off (P18t); its top
-routes (P19b, P19c, P20c, P20d) but misses setup and hold. Its timing ECO runs through
-on P19c's database (P19f: -31.8 ps setup, -23.4 ps hold at FF), the last ECO's
-first round on that result failed in its detailed route (562 violations after a
-retry on DRT-1231). P20c's timing ECO routed at -98.7 ps setup and -24.5 ps hold
-(FF), and its last ECO's first round failed as P19f's did (708 violations after a
-DRT-1231 retry), and P20d, whose clock group
-moves may leave hold to the repair, routed at -42.6 ps setup and -49.8 ps hold
-(FF) before its ECO, whose stages had not finished at this record (record of P20);
-the top's sign-off has not run. P20c's routed misses are all in the merge
-nodes: the leaves' heads, on the ungated tree, stand about 90 ps before the
-leaves' output registers behind their gates, which launch into them, and the
-middle nodes' output registers 30 ps before the ungated `out_valid` that launches
-into them; the clock group moves of the clock tree stage stopped on their hold
-bound there. With that bound loosened (P20d) the heads miss by 16.7 ps and the
-middle nodes' output registers by 42.6 ps. Two SRAM read address pins of heap level 4 miss hold at FF on paths
-whose every net the hold repair keeps for setup. Its SRAM clock plan is not built: a
-plan per SRAM clock pin, from release 1.0's sign-off timing, is in the record of P14,
-and two builds of it in the clock tree stage (P14r, P14t) did not reach it, since the
-east column's branch of the tree holds no point earlier than the leaves already used
-(L4/0's read clock, which launches release 1.0's worst path, stayed 27 ps late).
+Open: release 1.1 is not signed off. Its top misses setup at SS by 20.9 ps (run
+P21a), and a last ECO round does not close it, since the round routes every signal
+net again and that moves the worst paths by 20 to 25 ps against its repair's
+estimate. Leaf 0's loop needs both a clock move and shorter logic or wires, since
+its output registers launch at -26.7 ps and capture at +18.9 ps (first round).
+The SRAM clock plan is not built: a plan per SRAM clock pin, from release 1.0's
+sign-off timing, is in the record of P14, and two builds of it in the clock tree
+stage (P14r, P14t) did not reach it, since the east column's branch of the tree
+holds no point earlier than the leaves already used (P21a's SRAMs are clocked
+about 60 ps after the heap registers that address them).
 In `signoff/pending`: the sustained acceptance (46.49 against 56) and the heap fill
 on the tag pointer traffic (0.749 against 0.95) as goals of the top's sign-off, the
 bench run `tag_pointer`, which fails on that fill, the top's coverage and mutants,
-which the sign-off runs only when every bench run passes, the views'
-agreement checks, which have not yet passed in a `make signoff` of the rebuilt
-design, and the locked limits' load of 8.05 mW for each SRAM in the drop analysis,
+which the sign-off runs only when every bench run passes, the gate-level runs
+of `tag_pointer`, the views' agreement checks, of which the tile's fails on run
+P21a's databases (the tile's view reads the scan inputs' hold at FF up to 9.1 ps
+above flat timing, and 72 pin checks near zero slack differ by more than 5 ps),
+and the locked limits' load of 8.05 mW for each SRAM in the drop analysis,
 where the requirements assume 2 mW.
 
 The function misses the sustained acceptance (above) and the heap fill bound on the
@@ -252,8 +220,10 @@ a held query's beat on the same bank waits until the held block has left its til
 section 3.2); the hold repair frees the kit's RVT HB delay cells, which the
 platform bars with every `*xp*` cell, and they have been through detailed routing
 (P19b) but not through sign-off; the top's hold repair keeps off every net whose
-driver is setup-critical, read over all the driver's loads, so a hold miss whose
-short path runs on such nets alone stays (P19f, P20c's clock tree stage), and the
+driver is setup-critical, read over all the driver's loads, so in the clock tree
+stage and the timing ECO a hold miss whose short path runs on such nets alone stays
+(P19f, P20c's clock tree stage), while the last ECO gives such a net's loads that
+need hold and have 105 ps of setup slack a buffer of their own; the
 cells that P19c's and earlier builds' repairs put on long paths stay in those
 databases; the clock group moves read placement parasitics and a bound on the hold
 that they leave, and they move a whole gate's or leaf's registers, not a register
@@ -287,8 +257,13 @@ up to 54 um from a spare group; the tile's hold at FF is 5.4 ps (P14a), under th
 procedures of the ECO in `flow/last_eco_top.tcl`, and the kit's Liberty list in
 `scripts/flat_timing.tcl`, `scripts/view_agreement.tcl` and
 `scripts/top_agreement.tcl`; the read-back checks of the hand-off views repeat a
-small requirement procedure in an sta and an OpenROAD script; the last ECO's retry
-on a pin without access (DRT-1231), first exercised in P19f, left 562 violations; its hold repair runs after
+small requirement procedure in an sta and an OpenROAD script; the last ECO routes every
+signal net again along the guides, which moved its worst paths by 20 to 25 ps
+against its repair's estimate (P21a, P21b), and leaves rebuffering out, since the
+resizer builds rebuffered trees from the incremental global route (RSZ-0074 in
+P21a); from the same clock tree database, the global route stage's repair rounds
+ended at -22.0 ps in P20d and at -49.4 ps in P21a, and the cause was not traced;
+its hold repair runs after
 its setup repair without the setup margin, so a round can end under that margin; it
 leaves buffer removal to the timing ECO, since the resizer crashed weighing one in
 P12g; its swap of a launch register checks that register's functional hold alone.
