@@ -190,6 +190,9 @@ The project's own checks of ``make signoff``, run one by one on these databases:
                                          than 5 ps (func: 24 at SS, up to 41.4 ps; 48 at
                                          FF, up to 9.1 ps); shift within 2.2 ps
    Same, failing case            pass
+   Top view against its netlist  pass    within 3.4 ps (three drivers, SS and FF, func
+                                         and shift)
+   Same, failing case            pass
    ============================  ======  =============================================
 
 The picture of the routed top is ``p21a_final.png``.
@@ -197,8 +200,7 @@ The picture of the routed top is ``p21a_final.png``.
 Not run
 =======
 
-The timing views' agreement checks are listed above as far as they ran. The
-hand-off views (``make handoff``) were not built and ``make signoff`` was not run
+The hand-off views (``make handoff``) were not built and ``make signoff`` was not run
 as one command from a clean checkout: its steps ran one by one in this build
 folder. The tile's sign-off ran without ``--record``, and its figures equal those
 that P18t recorded. The part of the function that fails, the ``tag_pointer`` run,

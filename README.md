@@ -152,7 +152,7 @@ The figures that release 1.1 has reached are listed below.
 | Tile scan chains | 1,500 flip-flops or fewer | 904, 904, 903 | run P18t |
 | Spare cells | stated | tile 88 in 8 groups, top 308 in 28 | runs P14a, P14b |
 | Tile views against flat timing | within 5 ps | missed on run P21a's databases: 24 of 312 pin checks near zero slack at SS and 48 of 1,672 at FF (func) differ by more than 5 ps, up to 41.4 ps (setup at `out_ready`, where the view is pessimistic) and 9.1 ps at FF (hold at the scan inputs, where it is optimistic); shift within 2.2 ps; release 1.0's databases agreed within 3.2 ps (P14m) | `make view-agreement`, run P21a |
-| Top view against its netlist | within 5 ps | within 4.1 ps (three drivers, SS and FF, func and shift) | run P14m, release 1.0's databases |
+| Top view against its netlist | within 5 ps | within 3.4 ps (three drivers, SS and FF, func and shift; release 1.0's databases: 4.1 ps, P14m) | `make top-agreement`, run P21a |
 | Bank registers outside their spans | none | missed: 53 cells of the bank sets outside their spans in the final database, 32 of them after placement (up to 0.70 um there), and repeaters that the repairs put on the sets' nets up to 98.3 um outside; P14b had 0 of 1,288 (release 1.0: 99) | `make top-check-banks` on run P21a's databases |
 | Top, global route | no overflow | none; 437,114 um of wire after its repair rounds, -21.7 ps setup (SS), -18.8 ps hold (FF) (release 1.0: 424,236 um) | run P15c (P14b: -260.2 ps, -110.8 ps) |
 | Top, routed and extracted, func | met | -64.0 ps setup (SS), -11.7 ps hold (FF), no DRC | runs P15c and P15r (P14b: -290.9 ps, -120.3 ps at SS) |
