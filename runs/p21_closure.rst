@@ -200,7 +200,8 @@ The picture of the routed top is ``p21a_final.png``.
 Not run
 =======
 
-The hand-off views (``make handoff``) were not built and ``make signoff`` was not run
+``make handoff``, which builds and reads back every hand-off view, was not run
+(the top's timing views were built for its agreement check), and ``make signoff`` was not run
 as one command from a clean checkout: its steps ran one by one in this build
 folder. The tile's sign-off ran without ``--record``, and its figures equal those
 that P18t recorded. The part of the function that fails, the ``tag_pointer`` run,
